@@ -109,6 +109,14 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
+# Flow only: scan_en is a core_clk input that also reaches the ring flops' scan enables.
+# Both sign-off modes hold it, and it switches only between shift and capture cycles at
+# the 10 ns test period, so the flow gives it the ring port budget in place of the
+# 1250 ps crossing bound, on which repair would otherwise spend its time.
+if {$sdc_mode eq "flow"} {
+  set_max_delay [expr {$ring_period - $ring_budget}] -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+}
+
 # The resets are asserted and released with no relation to either clock and reach only
 # their synchronizers' first stages, so only their wire length is bounded.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]

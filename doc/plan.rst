@@ -433,6 +433,12 @@ captured by the write register. The line-cache and heap macros share the leaf of
 their unit. The clock gates are placed at the middle of their registers and sized x4, because an x1 gate driving a
 bank's write register over 60 um took 142 ps.
 
+The first tree missed both targets at the slow corner, with 373 ps of insertion and 77.5 ps of port-register skew. The
+single centre tap drove 4,170 registers, so its branch was a level deeper than the bank taps' branches. The second tree
+(run base-9) gives the band between the inner bank channels three taps, placed at the sixth, half and five-sixth points
+of its registers, and builds the trunk, taps, tree and clock gates from SLVT cells, which are about a seventh faster
+than LVT and add a few hundred cells to the SLVT share.
+
 Sizes and margins
 -----------------
 
@@ -493,8 +499,28 @@ scan flops, well above the estimate. The line-cache update queues and the migrat
 main reasons. With 233 um2 of taps and end caps the core is (7,588 + 11,853 + 233) / 0.51 = 38,578 um2. The 4.5:1
 height of 92.59 um is above the floor, so the core is 343 rows, 92.61 um high and 416.88 um wide, and the die is
 421.20 x 96.93 um (run base-6). The band above the 84 um macros is then 8.6 um, wide enough to keep as rows behind a
-2.16 um halo, so the script blocks it only when it is narrower than 4.32 um. These figures become the fixed outline at
-RTL freeze.
+2.16 um halo, so the script blocks it only when it is narrower than 4.32 um.
+
+The outline is fixed at RTL freeze in the floorplan script, which still derives it from each netlist and prints the
+derived core beside the fixed one.
+
+.. list-table:: Fixed outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 421.20 x 96.93 um (40,827 um2)
+   * - Core
+     - 416.88 x 92.61 um at (2.16, 2.16), 343 rows, aspect 4.50
+   * - Scan-netlist cells
+     - 7,588.4 um2 (51,915 cells, flops counted as scan flops)
+   * - Macros and taps
+     - 11,853.0 um2 and 233.4 um2
+   * - Utilization from the scan netlist
+     - 51.0% of 38,607 um2
+
+The scan netlist of run base-9 gave the same figures as base-6, so the derived and fixed outlines agree.
 
 .. list-table:: Cells by unit at the first synthesis (LVT, hierarchical count)
    :header-rows: 1

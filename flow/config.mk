@@ -44,7 +44,6 @@ export MACRO_PLACE_HALO = 0 0
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
-export HOLD_SLACK_MARGIN = 20
 export POST_DETAIL_PLACE_TCL = flow/supply_connect.tcl
 export SKIP_REPORT_METRICS = 1
 
@@ -55,12 +54,13 @@ export PRE_CTS_TCL = flow/cts.tcl
 export POST_CTS_TCL = flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export KW_SDC = constraints/kittiwake.sdc
+# Scan hops from one flop to the next are most of the hold repair (7,718 of 11,498
+# buffers in run base-7 at 20 ps). The block is flat, so no top adds to its hold.
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
-# Repair at global route is skipped because it spent its time on the ring scan enables,
-# which only the flow's own SDC times. Hold at the fast corner is then left as it is at
-# global route.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair after global route works at both corners with the flow SDC, whose scan enable
+# into the ring flops has its own bound.
 export DETAILED_ROUTE_END_ITERATION = 40
 
 # FINISH

@@ -1,6 +1,7 @@
 # CLOCK WIRES
 # The platform estimates clock wires at 51 ohm/um. The trunk and upper tree run on M5,
-# which has 19, so the tree is sized for that layer.
+# which has 19, so the tree is sized for that layer. Clock buffers and gates are SLVT,
+# which takes about a seventh off the insertion delay for a few hundred cells.
 set_wire_rc -clock -layer M5
 
 set db [ord::get_db]
@@ -10,7 +11,7 @@ set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($micron)}]
 set core_y0 [expr {[$core yMin] / double($micron)}]
 set core_y1 [expr {[$core yMax] / double($micron)}]
-set ::clock_buffer_master BUFx12f_ASAP7_75t_L
+set ::clock_buffer_master BUFx12f_ASAP7_75t_SL
 
 # MACRO CLOCK PINS
 # The macros leave the core_clk net here and join the register tree of their own unit
@@ -48,8 +49,9 @@ proc box_um {inst} {
 }
 
 # TAP POSITIONS
-# One tap in each page-table bank's channel, between its two macros, and one in the
-# centre between the line-cache banks.
+# One tap in each page-table bank's channel, between its two macros. The heap and the
+# line-cache banks between the inner channels hold over half of the registers, so that
+# band gets three taps at the sixth, half and five-sixth points of its registers.
 set bank_macros {}
 set line_cache_macros {}
 foreach inst [$block getInsts] {
@@ -70,7 +72,34 @@ foreach index [lsort -integer [dict keys $bank_macros]] {
 }
 set centre_x0 [lindex [dict get $line_cache_macros 0] 2]
 set centre_x1 [lindex [dict get $line_cache_macros 1] 0]
-dict set taps centre [expr {($centre_x0 + $centre_x1) / 2.0}]
+set centre [expr {($centre_x0 + $centre_x1) / 2.0}]
+set band_x0 [expr {([dict get $taps bank1] + $centre) / 2.0}]
+set band_x1 [expr {($centre + [dict get $taps bank2]) / 2.0}]
+set band {}
+foreach inst [$block getInsts] {
+  if {![string match DFF* [[$inst getMaster] getName]] && ![string match SDF* [[$inst getMaster] getName]]} continue
+  set x [expr {[lindex [$inst getLocation] 0] / double($micron)}]
+  if {$x >= $band_x0 && $x < $band_x1} {
+    lappend band $x
+  }
+}
+set band [lsort -real $band]
+foreach tap {centre_west centre centre_east} fraction {0.1667 0.5 0.8333} {
+  dict set taps $tap [lindex $band [expr {int($fraction * [llength $band])}]]
+}
+
+# A tap that falls on the heap's register-file column moves to its nearer side.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lassign [box_um $inst] x0 y0 x1 y1
+  if {$middle_y < $y0 || $middle_y > $y1} continue
+  dict for {tap x} $taps {
+    if {$x > $x0 - 1.0 && $x < $x1 + 1.0} {
+      dict set taps $tap [expr {$x - $x0 < $x1 - $x ? $x0 - 1.0 : $x1 + 1.0}]
+    }
+  }
+}
+set taps [lsort -stride 2 -index 1 -real $taps]
 
 # TRUNK
 # The root stands at the clock pin on the north edge and drives three trunk buffers in
@@ -90,7 +119,7 @@ set trunk_east [clock_buffer core_clk_trunk_east $east_x $trunk_y $root]
 
 set tap_nets {}
 dict for {tap x} $taps {
-  if {$tap eq "centre"} {
+  if {[string match centre* $tap]} {
     set driver $trunk_centre
   } elseif {$x < $root_x} {
     set driver $trunk_west
@@ -104,7 +133,7 @@ dict for {tap x} $taps {
 # Each gate moves to the middle of the registers it feeds and takes the x4 drive. Left
 # where placement put it, an x1 gate drove its branch across a bank (140 ps), and the
 # branches are balanced to the slowest one.
-set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set sum_x 0
@@ -159,7 +188,7 @@ foreach iterm $ring_sinks {
 set trunk_nets [lmap net [list $root $trunk_west $trunk_centre $trunk_east] {$net getName}]
 set_cts_config -skip_nets [join $trunk_nets " "]
 set ::env(CTS_ARGS) [list \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -root_buf $::clock_buffer_master \
   -sink_clustering_enable \
   -repair_clock_nets]

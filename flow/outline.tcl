@@ -40,12 +40,16 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set taps [expr {round($height / $row_height) * ($macro_count + 2 + $width / 50.0)}]
 }
 
-set core_x1 [expr {$core_margin + $width}]
-set core_y1 [expr {$core_margin + $height}]
-set ::env(CORE_AREA) [list $core_margin $core_margin $core_x1 $core_y1]
-set ::env(DIE_AREA) [list 0 0 [expr {$core_x1 + $core_margin}] [expr {$core_y1 + $core_margin}]]
+# FIXED OUTLINE
+# The outline was fixed at RTL freeze from the derivation above (run base-6). A later
+# netlist is only compared against it.
+set fixed_width 416.88
+set fixed_height 92.61
+set ::env(CORE_AREA) [list $core_margin $core_margin [expr {$core_margin + $fixed_width}] [expr {$core_margin + $fixed_height}]]
+set ::env(DIE_AREA) [list 0 0 [expr {2 * $core_margin + $fixed_width}] [expr {2 * $core_margin + $fixed_height}]]
 
 puts [format "OUTLINE cells %.1f um2, macros %.1f um2, taps %d (%.1f um2)" \
   $cell_area $macro_area [expr {int($taps)}] [expr {$taps * $tap_area}]]
-puts [format "OUTLINE core area %.0f um2, 4.5:1 height %.2f um, floor %.2f um, core %.3f x %.3f um = %.0f um2" \
-  $core_area [expr {sqrt($core_area / $target_aspect)}] [expr {$tallest_macro + $row_height}] $width $height [expr {$width * $height}]]
+puts [format "OUTLINE derived core %.3f x %.3f um, fixed core %.3f x %.3f um, netlist at %.1f%% of the fixed core" \
+  $width $height $fixed_width $fixed_height \
+  [expr {100.0 * ($cell_area + $macro_area + $taps * $tap_area) / ($fixed_width * $fixed_height)}]]

@@ -24,42 +24,69 @@ set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 
 # UTILIZATION
+# Filler and decap cells take every free site after routing, so they count neither in the
+# utilization nor in the SLVT share. Taps and antenna diodes count in the area only.
 set cell_area 0.0
+set fill_area 0.0
 set macro_area 0.0
 set placed 0
-set movable 0
 set slvt 0
 set logic_cells 0
 set tallest 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set name [$master getName]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     set tallest [expr {max($tallest, [um [$master getHeight]])}]
     continue
   }
-  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
+  if {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} $name]} {
+    set fill_area [expr {$fill_area + $area}]
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
-  if {[$master getType] ne "CORE_WELLTAP"} {
-    incr logic_cells
-    incr movable
-    if {[$inst getPlacementStatus] in {PLACED FIRM LOCKED FIXED}} {
-      incr placed
-    }
-    if {[string match *_ASAP7_75t_SL [$master getName]]} {
-      incr slvt
-    }
+  if {[$master getType] in {CORE_WELLTAP CORE_ANTENNACELL} || [regexp {^TAPCELL|DIODE} $name]} continue
+  incr logic_cells
+  if {[$inst getPlacementStatus] in {PLACED FIRM LOCKED FIXED}} {
+    incr placed
+  }
+  if {[string match *_ASAP7_75t_SL $name]} {
+    incr slvt
   }
 }
-set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-set stage [expr {$placed == $movable ? "placed" : "floorplan"}]
-set text [format "utilization %.1f%% at the %s (cells and taps %.0f um2, macros %.0f um2, core %.0f um2)" \
-  [expr {100 * $utilization}] $stage $cell_area $macro_area [expr {$core_width * $core_height}]]
-if {$stage eq "floorplan" ? abs($utilization - 0.51) <= 0.015 : $utilization >= 0.48 && $utilization <= 0.60} {
-  pass $text
+
+set wired 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set wired 1
+    break
+  }
+}
+if {$placed < $logic_cells} {
+  set stage floorplan
+} elseif {$wired || $fill_area > 0} {
+  set stage routed
 } else {
-  fail $text
+  set stage placed
+}
+puts "note judged as a $stage database"
+
+set core_area [expr {$core_width * $core_height}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+set text [format "utilization %.1f%% %s (cells, taps and diodes %.0f um2, macros %.0f um2, core %.0f um2)" \
+  [expr {100 * $utilization}] [dict get {floorplan "at the floorplan" placed "after placement" routed "after routing"} $stage] \
+  $cell_area $macro_area $core_area]
+if {$stage eq "floorplan"} {
+  if {abs($utilization - 0.51) <= 0.015} { pass "$text, target 51%" } else { fail "$text, target 51%" }
+} elseif {$stage eq "placed"} {
+  if {$utilization >= 0.48 && $utilization <= 0.60} { pass "$text, band 48% to 60%" } else { fail "$text, band 48% to 60%" }
+} else {
+  # Repair and clock buffers grow the cell area after placement, and the 51% target belongs
+  # to the floorplan from the netlist, so this figure is reported and never fails the check.
+  puts [format "note %s, fill and decap %.0f um2 left out, %s the 48%% to 65%% band, for information only" \
+    $text $fill_area [expr {$utilization >= 0.48 && $utilization <= 0.65 ? "inside" : "outside"}]]
 }
 
 set share [expr {$logic_cells ? double($slvt) / $logic_cells : 0}]

@@ -1,10 +1,13 @@
 include = "signoff/kittiwake.limits.toml"
 design = "design.json"
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/kittiwake/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/kittiwake/base/6_final.odb"
-gds = "build/flow/results/asap7/kittiwake/base/6_final.gds"
+synth = "build/flow/results/asap7/kittiwake/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/kittiwake/$variant/6_final.odb"
+gds = "build/flow/results/asap7/kittiwake/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
