@@ -61,6 +61,7 @@ export HOLD_SLACK_MARGIN = 10
 # ROUTING
 # Repair after global route works at both corners with the flow SDC, whose scan enable
 # into the ring flops has its own bound.
+export POST_GLOBAL_ROUTE_TCL = flow/supply_connect.tcl
 export DETAILED_ROUTE_END_ITERATION = 40
 
 # FINISH

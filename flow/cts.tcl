@@ -29,10 +29,12 @@ foreach pin $::macro_clock_pins {
 }
 puts "Clock: [llength $::macro_clock_pins] macro clock pins taken off core_clk"
 
+# The buffer takes the name of its output net with _buf appended, because a netlist can't
+# give an instance and a wire one name.
 proc clock_buffer {name x y input} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_buffer_master] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_buffer_master] ${name}_buf]
   $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
@@ -155,7 +157,7 @@ foreach inst [$block getInsts] {
 set moved 0
 foreach iterm [$core_clock_net getITerms] {
   set inst [$iterm getInst]
-  if {[$inst getName] eq "core_clk_root"} continue
+  if {[$inst getName] eq "core_clk_root_buf"} continue
   set x [expr {[lindex [$inst getLocation] 0] / double($micron)}]
   set nearest ""
   dict for {tap tap_x} $taps {

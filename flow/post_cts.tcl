@@ -90,3 +90,6 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+
+# Repair buffers join the supply nets.
+global_connect
