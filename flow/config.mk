@@ -26,7 +26,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_ARGS = -noabc
+# State machines keep their RTL encoding and register names, so that the final netlist
+# can be matched register by register against the RTL.
+export SYNTH_ARGS = -noabc -nofsm
 export ADDER_MAP_FILE =
 export SYNTH_HIER_SEPARATOR = .
 
