@@ -514,16 +514,16 @@ derived core beside the fixed one.
    * - Core
      - 416.88 x 92.61 um at (2.16, 2.16), 343 rows, aspect 4.50
    * - Scan-netlist cells
-     - 7,617.7 um2 (52,239 cells, flops counted as scan flops)
+     - 7,604.7 um2 (52,294 cells, flops counted as scan flops)
    * - Macros and taps
      - 11,853.0 um2 and 233.9 um2
    * - Utilization from the scan netlist
      - 51.0% of 38,607 um2
 
-The frozen netlist (run base-11) keeps the RTL's state encodings, which adds 29 um2 of cells to the netlist of base-6.
-Derived from it, the core would be 416.02 x 92.88 um, one row taller, because the 4.5:1 height lies just above a row
-boundary. We keep the outline of base-6, which holds the frozen netlist at 51.0% and 4.50:1, and with it every pin
-position.
+The frozen netlist (run base-11) keeps the RTL's state encodings and no longer stores a candidate's constant bank
+bits, which adds 16 um2 of cells to the netlist of base-6. Derived from it, the core would be 416.02 x 92.88 um, one
+row taller, because the 4.5:1 height lies just above a row boundary. We keep the outline of base-6, which holds the
+frozen netlist at 51.0% and 4.50:1, and with it every pin position.
 
 .. list-table:: Cells by unit at the first synthesis (LVT, hierarchical count)
    :header-rows: 1

@@ -439,7 +439,11 @@ module kw_pt_bank
   end
 
   // CANDIDATES
-  candidate_t hold;
+  // A candidate's bank bits are this bank's number, so only the rest is stored.
+  logic [32:0] cand_stored;   // {tag, set, count}
+  logic [32:0] hold;
+
+  assign cand = '{page: {cand_stored[32:8], BANK_ID}, count: cand_stored[7:0]};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -460,10 +464,10 @@ module kw_pt_bank
 
   always_ff @(posedge clk) begin
     if (offer != 2'b00) begin
-      cand <= offer[0] ? offered[0] : offered[1];
-      hold <= offered[1];
+      cand_stored <= offer[0] ? {offered[0].page[26:2], offered[0].count} : {offered[1].page[26:2], offered[1].count};
+      hold        <= {offered[1].page[26:2], offered[1].count};
     end else if (hold_valid) begin
-      cand <= hold;
+      cand_stored <= hold;
     end
   end
 

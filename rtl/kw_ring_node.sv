@@ -338,6 +338,7 @@ module kw_ring_node
     if (count_answer || count_zero) begin
       enqueue = 1'b1;
       enqueue_flit = count_flit;
+      enqueue_flit.response = 1'b1;
       enqueue_flit.data = count_answer ? count_value_ring : '0;
     end else if (in_take && !count_accept) begin
       enqueue = 1'b1;
@@ -367,7 +368,6 @@ module kw_ring_node
   always_ff @(posedge ring_clk) begin
     if (count_accept) begin
       count_flit <= in_flit;
-      count_flit.response <= 1'b1;
     end
   end
 
