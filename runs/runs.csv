@@ -8,3 +8,4 @@ base-6,2026-12-20,uncommitted; RTL of 17:31,3_5 detailed placement,107.2,0,-10.4
 base-7,2026-12-20,uncommitted; RTL of 17:31,4 clock tree,-78.5,-24408.6,-20.2,not routed,not routed,38607,53.8,63646,func WNS +99.6 TNS 0 (slow); func hold +5.7 slow and -20.2 fast; flow-SDC WNS on ring scan enables only; 11498 hold buffers; core_clk insertion 373 ps and port skew 77.5 ps at slow (clock report FAIL)
 base-8,2026-12-20,uncommitted; RTL of 17:31,5_1 global route (detailed route stopped),50.3,0,-44.5,0,2043 after second pass,38607,53.8,63646,functional-mode figures with global-route parasitics; hold -44.5 fast at heap level-6 register file inputs with repair at global route skipped; detailed route 18482 then 2043 violations and stopped at its third pass for time; no final database or GDS
 base-9,2026-12-20,commit 30020e5,5_1 global route (detailed route stopped),32.5,0,7.9,0,not routed,38607,52.2,55809,second clock tree: 7 taps and SLVT clock cells; insertion mean 277 max 312 ps and port skew 33.2 ps at slow; 3453 + 412 hold buffers; SLVT 8.2%; func figures with global-route parasitics; stopped because trunk buffers shared names with their nets (netlist unreadable)
+base-10,2026-12-20,commit 4a36c43,5_2 detailed route (stopped in its fourth pass),32.5,0,7.9,0,1154 after third pass,38607,52.2,55809,base-9 with trunk buffers renamed and supplies connected after repair; same tree and global route as base-9; sign-off probes on its global route found the re-encoded state machines and constant register bits (rtl check) and listed the crossings; stopped for run base-11 on the frozen RTL
