@@ -443,7 +443,7 @@ module kw_pt_bank
   logic [32:0] cand_stored;   // {tag, set, count}
   logic [32:0] hold;
 
-  assign cand = '{page: {cand_stored[32:8], BANK_ID}, count: cand_stored[7:0]};
+  assign cand = {cand_stored[32:8], BANK_ID, cand_stored[7:0]};
 
   always_ff @(posedge clk) begin
     if (reset) begin
