@@ -84,7 +84,22 @@ $(eval $(call content_stamp,gds,$(RESULTS)/6_final.odb))
 $(RESULTS)/6_final.gds: $(STAMPS)/gds.sha
 	$(ORFS) do-gds
 
-.PHONY: synth floorplan place cts route final gds
+# ECO ON THE ROUTED DATABASE
+# The last slew, hold and port-buffer misses are fixed in place on the final database,
+# read with its extraction. The result is the fill stage of a variant of its own, which
+# the flow's final report and GDS steps then finish.
+ECO_VARIANT = $(VARIANT)_eco
+ECO_RESULTS = $(FLOW_BUILD)/results/asap7/kittiwake/$(ECO_VARIANT)
+$(eval $(call content_stamp,eco,$(RESULTS)/6_final.gds flow/eco.tcl))
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sha
+	@mkdir -p $(ECO_RESULTS)
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl ECO_ODB=$(abspath $(ECO_RESULTS))/6_1_fill.odb RUN_LOG_NAME_STEM=eco
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+.PHONY: synth floorplan place cts route final gds eco
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
@@ -92,6 +107,7 @@ cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
+eco: $(ECO_RESULTS)/6_final.gds
 
 # FLOW CHECKS
 # The flow check fails on an unconstrained endpoint, an SDC query that matches nothing,
@@ -227,8 +243,8 @@ doc/kittiwake_placed.png: $(RESULTS)/3_place.odb scripts/layout_image.tcl
 		openroad -gui -no_splash scripts/layout_image.tcl
 	convert $(FLOW_BUILD)/placed.png -resize 1000x -colors 16 PNG8:$@
 
-doc/kittiwake_routed.png: $(RESULTS)/6_final.odb scripts/layout_image.tcl
-	ODB=$(RESULTS)/6_final.odb PNG=$(FLOW_BUILD)/routed.png QT_QPA_PLATFORM=offscreen \
+doc/kittiwake_routed.png: $(ECO_RESULTS)/6_final.gds scripts/layout_image.tcl
+	ODB=$(ECO_RESULTS)/6_final.odb PNG=$(FLOW_BUILD)/routed.png QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_splash scripts/layout_image.tcl
 	convert $(FLOW_BUILD)/routed.png -resize 1000x -colors 16 PNG8:$@
 
@@ -237,11 +253,13 @@ doc/kittiwake_routed.png: $(RESULTS)/6_final.odb scripts/layout_image.tcl
 # scripts on the final database.
 .PHONY: signoff
 # Every check runs even when an earlier one fails, and the target fails if any did.
-signoff: $(RESULTS)/6_final.gds
+signoff: $(ECO_RESULTS)/6_final.gds
 	status=0; \
-	$(MAKE) scan-flush four-state SCAN_ODB=$(RESULTS)/6_final.odb || status=1; \
-	$(MAKE) pin-check PIN_ODB=$(RESULTS)/6_final.odb || status=1; \
-	ODB=$(RESULTS)/6_final.odb CONFIG=flow/config.mk openroad -no_splash -exit scripts/check_floorplan.tcl || status=1; \
-	$(MAKE) clock-report CLOCK_ODB=6_final.odb || status=1; \
-	signoff run signoff/kittiwake.toml -D variant=$(VARIANT) --out $(SIGNOFF_BUILD)/full || status=1; \
+	$(MAKE) scan-flush four-state SCAN_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) pin-check PIN_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	ODB=$(ECO_RESULTS)/6_final.odb CONFIG=flow/config.mk openroad -no_splash -exit scripts/check_floorplan.tcl || status=1; \
+	{ $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=scripts/clock_report.tcl CHECK_ODB=6_final.odb \
+		CHECK_SPEF=6_final.spef CHECK_SDC=constraints/func.sdc RUN_LOG_NAME_STEM=clock_report && \
+		grep -q "CLOCK REPORT PASS" $(FLOW_BUILD)/logs/asap7/kittiwake/$(ECO_VARIANT)/clock_report.log; } || status=1; \
+	signoff run signoff/kittiwake.toml -D variant=$(ECO_VARIANT) --out $(SIGNOFF_BUILD)/full || status=1; \
 	exit $$status
