@@ -90,6 +90,10 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds.sha
 # the flow's final report and GDS steps then finish.
 ECO_VARIANT = $(VARIANT)_eco
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/kittiwake/$(ECO_VARIANT)
+
+# The routed database is signed off until the ECO stage completes (SIGNOFF_VARIANT=base_eco).
+SIGNOFF_VARIANT ?= $(VARIANT)
+SIGNOFF_RESULTS = $(FLOW_BUILD)/results/asap7/kittiwake/$(SIGNOFF_VARIANT)
 $(eval $(call content_stamp,eco,$(RESULTS)/6_final.gds flow/eco.tcl))
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sha
 	@mkdir -p $(ECO_RESULTS)
@@ -243,8 +247,8 @@ doc/kittiwake_placed.png: $(RESULTS)/3_place.odb scripts/layout_image.tcl
 		openroad -gui -no_splash scripts/layout_image.tcl
 	convert $(FLOW_BUILD)/placed.png -resize 1000x -colors 16 PNG8:$@
 
-doc/kittiwake_routed.png: $(ECO_RESULTS)/6_final.gds scripts/layout_image.tcl
-	ODB=$(ECO_RESULTS)/6_final.odb PNG=$(FLOW_BUILD)/routed.png QT_QPA_PLATFORM=offscreen \
+doc/kittiwake_routed.png: $(SIGNOFF_RESULTS)/6_final.gds scripts/layout_image.tcl
+	ODB=$(SIGNOFF_RESULTS)/6_final.odb PNG=$(FLOW_BUILD)/routed.png WIRES=1 QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_splash scripts/layout_image.tcl
 	convert $(FLOW_BUILD)/routed.png -resize 1000x -colors 16 PNG8:$@
 
@@ -253,13 +257,13 @@ doc/kittiwake_routed.png: $(ECO_RESULTS)/6_final.gds scripts/layout_image.tcl
 # scripts on the final database.
 .PHONY: signoff
 # Every check runs even when an earlier one fails, and the target fails if any did.
-signoff: $(ECO_RESULTS)/6_final.gds
+signoff: $(SIGNOFF_RESULTS)/6_final.gds
 	status=0; \
-	$(MAKE) scan-flush four-state SCAN_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) pin-check PIN_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
-	ODB=$(ECO_RESULTS)/6_final.odb CONFIG=flow/config.mk openroad -no_splash -exit scripts/check_floorplan.tcl || status=1; \
-	{ $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=scripts/clock_report.tcl CHECK_ODB=6_final.odb \
+	$(MAKE) scan-flush four-state SCAN_ODB=$(SIGNOFF_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) pin-check PIN_ODB=$(SIGNOFF_RESULTS)/6_final.odb || status=1; \
+	ODB=$(SIGNOFF_RESULTS)/6_final.odb CONFIG=flow/config.mk openroad -no_splash -exit scripts/check_floorplan.tcl || status=1; \
+	{ $(ORFS) FLOW_VARIANT=$(SIGNOFF_VARIANT) run RUN_SCRIPT=scripts/clock_report.tcl CHECK_ODB=6_final.odb \
 		CHECK_SPEF=6_final.spef CHECK_SDC=constraints/func.sdc RUN_LOG_NAME_STEM=clock_report && \
-		grep -q "CLOCK REPORT PASS" $(FLOW_BUILD)/logs/asap7/kittiwake/$(ECO_VARIANT)/clock_report.log; } || status=1; \
-	signoff run signoff/kittiwake.toml -D variant=$(ECO_VARIANT) --out $(SIGNOFF_BUILD)/full || status=1; \
+		grep -q "CLOCK REPORT PASS" $(FLOW_BUILD)/logs/asap7/kittiwake/$(SIGNOFF_VARIANT)/clock_report.log; } || status=1; \
+	signoff run signoff/kittiwake.toml -D variant=$(SIGNOFF_VARIANT) --out $(SIGNOFF_BUILD)/full || status=1; \
 	exit $$status

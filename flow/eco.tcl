@@ -118,7 +118,48 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "ECO: [dict size $dirty] nets routed again"
+# A changed cell can take the pin access of a neighbour that did not change, and the
+# router then stops (DRT-1231). The nets of every cell within 2 um of a changed one are
+# routed again as well.
+set micron [$block getDbUnitsPerMicron]
+set reach [expr {2 * $micron}]
+set bins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend bins [expr {[$box xMin] / (5 * $micron)}],[expr {[$box yMin] / (5 * $micron)}] $inst
+}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $locations $name] ||
+      [dict get $locations $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    lappend changed $inst
+  }
+}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  for {set bx [expr {$x0 / (5 * $micron) - 1}]} {$bx <= $x1 / (5 * $micron)} {incr bx} {
+    for {set by [expr {$y0 / (5 * $micron) - 1}]} {$by <= $y1 / (5 * $micron)} {incr by} {
+      if {![dict exists $bins $bx,$by]} continue
+      foreach neighbour [dict get $bins $bx,$by] {
+        set other [$neighbour getBBox]
+        if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
+        foreach iterm [$neighbour getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set dirty [$net getName] 1
+          }
+        }
+      }
+    }
+  }
+}
+puts "ECO: [llength $changed] cells changed, [dict size $dirty] nets routed again"
 foreach name [dict keys $dirty] {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {

@@ -87,3 +87,24 @@ without a buffer is a chain end joined to its ``scan_out`` pin after placement. 
 drop is local to the heap's register-file column: 4.5% at level 5, 3.8% at level 6,
 2.4% at level 7 and under 1% anywhere else. The column is 6 to 8 um wide, so its macro
 straps on M5 meet almost no M6 strap of the 10.8 um mesh.
+
+ECO on the routed database
+--------------------------
+
+``flow/eco.tcl`` reads ``6_final.odb`` with its SPEF at each corner and the flow SDC.
+The first complete try buffered ``scan_out[7]``, gave each macro-loaded clock leaf a
+BUFx12f of its own for the macro pins (nine nets), and then repaired::
+
+    [INFO RSZ-0038] Inserted 34 buffers in 26 nets.
+    [INFO RSZ-0032] Inserted 72 hold buffers.
+    ECO: 727 nets routed again
+
+The 72 hold buffers follow from the macro clocks' one extra buffer. Detailed routing of
+the changed nets stopped in its third pass::
+
+    [ERROR DRT-1231] Pin u_heap.flop_view\[261\]$_DFF_P_/D does not have access point
+
+That flop was not touched, but a new neighbour took its pin access. The script now
+also reroutes the nets of every cell within 2 um of a changed one (9,736 nets in the
+next try). That try was still routing when this record was written, so the sign-off
+figures above are those of the routed database without the ECO.

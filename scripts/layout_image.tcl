@@ -9,5 +9,14 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
+
+# Signal wires on a routed database, without the supply grid
+if {[info exists ::env(WIRES)]} {
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+}
 save_image -area $area -width 1600 [file normalize $::env(PNG)]
 exit
