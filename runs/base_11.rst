@@ -106,5 +106,8 @@ the changed nets stopped in its third pass::
 
 That flop was not touched, but a new neighbour took its pin access. The script now
 also reroutes the nets of every cell within 2 um of a changed one (9,736 nets in the
-next try). That try was still routing when this record was written, so the sign-off
-figures above are those of the routed database without the ECO.
+next try), and that try ended its first routing pass with 11,679 violations. It was
+stopped there to end the session between runs, so the sign-off figures above are those
+of the routed database without the ECO. Rerouting a sixth of the nets costs nearly a
+full detailed route, so the next try should keep the moved neighbours in place
+(detailed_placement with the unchanged cells locked) rather than reroute them.
