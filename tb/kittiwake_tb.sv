@@ -752,12 +752,12 @@ module kittiwake_tb;
       fail($sformatf("bench timing: %s needs %0d cycles but the scan may start in %0d", label, cycles, time_left()));
   endtask
 
-  // Runs the model's epoch end in a quiet window before the scan.
-  task automatic plan_epoch(string label, bit quarantined = 0);
+  // Runs the model's epoch end in a quiet window before the scan. A second HOT_THRESHOLD is for a write during the scan.
+  task automatic plan_epoch(string label, bit quarantined = 0, int other_hot = -1);
     wait_quiet();
     if (time_left() < 150)
       fail($sformatf("bench timing: %s reached the quiet window %0d cycles before the scan", label, time_left()));
-    model.end_epoch(cycle, quarantined);
+    model.end_epoch(cycle, quarantined, other_hot);
     $display("cycle %0d %s: epoch end planned,%s", cycle, label, model.describe_plan());
   endtask
 
@@ -807,6 +807,7 @@ module kittiwake_tb;
       end
     end
     wait_cycles(20);
+    model.resolve_open(cycle);
     check_counters(label);
   endtask
 
@@ -1521,6 +1522,7 @@ module kittiwake_tb;
     longint hottest;
     longint refused;
     longint requalify;
+    longint threshold_write;
     bring_up(8192, 64, 16, 16, 1);
     for (int i = 0; i < 300; i++)
       pages[i] = page_number(i % 4, i / 4, i);
@@ -1556,6 +1558,33 @@ module kittiwake_tb;
       fail("a page refused at the first scan was not migrated at the second");
     if (commands_of(hottest, 0) != 1)
       fail("a moved page was migrated again");
+
+    // HOT_THRESHOLD raised from 6 to 10 during a scan, over 96 sets that each hold two pages between the two values
+    ring_write(REG_EPOCH, 8192);
+    configure(REG_HOT, 6);
+    configure(REG_MIGRATE, 1);
+    need_time(2500, "threshold traffic");
+    for (int k = 0; k < 96; k++) begin
+      touch(page_number(k % 4, 80 + 7 * (k / 4), 700 + k), 6 + k % 4, 4);
+      touch(page_number(k % 4, 80 + 7 * (k / 4), 800 + k), 9 - k % 4, 4);
+    end
+    for (int k = 0; k < 8; k++) begin
+      touch(page_number(k % 4, 81 + 21 * k, 900 + k), 10 + k % 4, 4);
+      touch(page_number(k % 4, 82 + 21 * k, 900 + k), 3 + k % 3, 4);
+    end
+    shuffle_requests();
+    plan_epoch("threshold written in a scan", 0, 10);
+
+    // About half of the sets are scanned by the time the core uses the new value.
+    while (cycle < epoch_start_max + length_floor + 700)
+      wait_cycles(1);
+    threshold_write = cycle;
+    ring_write(REG_HOT, 10);
+    $display("cycle %0d: HOT_THRESHOLD 10 written from cycle %0d", cycle, threshold_write);
+    finish_epoch("threshold written in a scan");
+    $display("cycle %0d: %0d sets scanned with HOT_THRESHOLD 6, %0d with 10", cycle, model.open_lower, model.open_higher);
+    if (model.open_lower == 0 || model.open_higher == 0)
+      fail("bench timing: the HOT_THRESHOLD write did not fall inside the scan");
   endtask
 
   // Once the drain has begun, a page with one of the highest keys is pushed out of the table before its probe.

@@ -493,6 +493,7 @@ package kw_model;
     int lines[$];
     int next;
     bit seen;
+    bit open;                                   // offered under only one of two thresholds
 
     function int commands();
       if (action == ACT_MIGRATE)
@@ -526,7 +527,7 @@ package kw_model;
           return $sformatf("page %s (key %0d) sent %0d of %0d commands", hex(pages[i].page), key, pages[i].next, pages[i].commands());
       if (take == pages.size()) begin
         foreach (pages[i])
-          if (pages[i].commands() > 0 && !pages[i].seen)
+          if (pages[i].commands() > 0 && !pages[i].seen && !pages[i].open)
             return $sformatf("page %s (key %0d) sent no command", hex(pages[i].page), key);
       end else if (visible() && taken != take)
         return $sformatf("%0d of the %0d pages with key %0d were moved, expected %0d", taken, pages.size(), key, take);
@@ -559,6 +560,9 @@ package kw_model;
     int plan_group;
     bit exact;                                  // commands must follow the plan
     longint kept_total;                         // pages kept for drains, CANDIDATES less EVICTIONS
+    bit open_pending;                           // the plan has open pages still to be resolved
+    int open_lower;                             // sets judged by the lower of the two thresholds
+    int open_higher;
     bit eligible[longint];                      // pages that may be moved when not exact
 
     // pending must-hit checks
@@ -581,6 +585,9 @@ package kw_model;
       end
       exact = 1;
       kept_total = 0;
+      open_pending = 0;
+      open_lower = 0;
+      open_higher = 0;
       plan_group = 0;
       errors = 0;
     endfunction
@@ -754,7 +761,8 @@ package kw_model;
         if (gap != "")
           return gap;
         foreach (plan[g].pages[i])
-          if (plan[g].take == plan[g].pages.size() && plan[g].pages[i].commands() > 0 && !plan[g].pages[i].seen)
+          if (plan[g].take == plan[g].pages.size() && plan[g].pages[i].commands() > 0 && !plan[g].pages[i].seen
+              && !plan[g].pages[i].open)
             return $sformatf("page %s (key %0d) sent no command", hex(plan[g].pages[i].page), plan[g].key);
       end
       return "";
@@ -793,36 +801,49 @@ package kw_model;
       end
       plan.delete();
       plan_group = 0;
+      open_pending = 0;
       pending_fill.delete();
       pending_time.delete();
       pending_line.delete();
     endfunction
 
     // EPOCH END
-    // A drain that falls inside the quarantine after a core reset drops every kept page.
-    function void end_epoch(longint now, bit quarantined = 0);
+    // A drain that falls inside the quarantine after a core reset drops every kept page. With a second threshold, for
+    // a HOT_THRESHOLD write during the scan, a page offered under only one of the two is open until its set is resolved.
+    function void end_epoch(longint now, bit quarantined = 0, int other_hot = -1);
       kw_page_plan bucket[256][$];
       int offers = 0;
+      int opened = 0;
       int kept = 0;
+      int lower = (other_hot >= 0 && other_hot < int'(registers.hot)) ? other_hot : int'(registers.hot);
+      int higher = (other_hot > int'(registers.hot)) ? other_hot : int'(registers.hot);
       plan.delete();
       plan_group = 0;
+      open_pending = 0;
 
       // scan
       for (int b = 0; b < 4; b++)
         for (int s = 0; s < 256; s++)
           for (int w = 0; w < 2; w++)
-            if (page_table.valid[b][s][w] && page_table.count[b][s][w] >= int'(registers.hot) && !page_table.moved[b][s][w]) begin
+            if (page_table.valid[b][s][w] && page_table.count[b][s][w] >= lower && !page_table.moved[b][s][w]) begin
               kw_page_plan item = new();
               item.page = page_table.page_at(b, s, w);
               item.key = page_table.count[b][s][w];
               item.next = 0;
               item.seen = 0;
+              item.open = item.key < higher;
               bucket[item.key].push_back(item);
-              offers++;
+              if (item.open)
+                opened++;
+              else
+                offers++;
             end
       counters.add(CANDIDATES, now, offers);
-      if (offers > HEAP_SIZE)
+      if (opened > 0 && offers + opened > HEAP_SIZE)
+        fail(now, "bench: more pages may be offered than the hot-list holds, so open pages can't be resolved");
+      else if (offers > HEAP_SIZE)
         counters.add(EVICTIONS, now, offers - HEAP_SIZE);
+      open_pending = opened > 0;
 
       // hot-list, highest keys first
       for (int key = 255; key >= 0 && kept < HEAP_SIZE; key--)
@@ -845,6 +866,8 @@ package kw_model;
                 if (bits[l] && !cache.holds((item.page << 6) | l))
                   item.lines.push_back(l);
             end
+            if (item.open && item.commands() == 0)
+              fail(now, $sformatf("bench: open page %s sends no command, so its offer can't be seen", hex(item.page)));
             group.pages.push_back(item);
           end
           if (group.pages[0].action == ACT_DROP)
@@ -852,7 +875,7 @@ package kw_model;
           plan.push_front(group);
         end
 
-      kept_total += kept;
+      kept_total += kept - opened;
       page_table.halve();
       counters.add(EPOCHS, now);
     endfunction
@@ -861,6 +884,36 @@ package kw_model;
     function void end_epoch_loose(longint now);
       page_table.halve();
       counters.add(EPOCHS, now);
+    endfunction
+
+    // Every set decides by one threshold, so its open pages were all offered or none was.
+    function void resolve_open(longint now);
+      int offered[int];
+      int withheld[int];
+      int taken = 0;
+      if (!open_pending)
+        return;
+      open_pending = 0;
+      foreach (plan[g])
+        foreach (plan[g].pages[i])
+          if (plan[g].pages[i].open) begin
+            int index = int'(plan[g].pages[i].page & 'h3ff);
+            if (plan[g].pages[i].seen) begin
+              offered[index]++;
+              taken++;
+            end else
+              withheld[index]++;
+          end
+      foreach (offered[index])
+        if (withheld.exists(index))
+          fail(now, $sformatf("bank %0d set %0d offered %0d pages and withheld %0d that one HOT_THRESHOLD would treat alike",
+                              index & 3, index >> 2, offered[index], withheld[index]));
+      open_lower += offered.num();
+      foreach (withheld[index])
+        if (!offered.exists(index))
+          open_higher++;
+      counters.add(CANDIDATES, now, taken);
+      kept_total += taken;
     endfunction
 
     // A planned page that left the table before its probe is dropped instead.
