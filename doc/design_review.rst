@@ -88,7 +88,7 @@ First review
        in reserve.
      - serious
      - The loop tests the count only. The density class is computed a cycle later from the scan's candidate register.
-     - placed timing of the loop in the multi-host revision, planned
+     - placed timing of the loop in the multi-host revision's database, as given in the revision's timing budget
    * - DR-11
      - With invalid entries lowest, extract-min refills the root with an invalid entry and every later pop returns
        invalid, so a heap of 40 pages is never drained.
@@ -120,7 +120,7 @@ First review
      - In the multi-host revision an ascending drain spends each host's tokens on its coldest pages.
      - minor
      - A popped page uses a token only when its host's pages still in the heap do not outnumber the tokens.
-     - multi-host run with more hot pages than tokens, planned
+     - +test=tokens of the multi-host revision (budget 4 with 10 hot pages)
 
 The first review also checked the address split, the page-table bypass loop, the redirect pipeline depth, the pin
 counts on every edge, the macro area and the heap's compare stages, and found them sound.
@@ -296,7 +296,8 @@ Review of the end-of-epoch scan
      - minor
      - The specification allows either value, set by set, for a scan under way, and likewise MIGRATE_THRESHOLD and
        DENSE_THRESHOLD for a drain under way.
-     - planned
+     - +test=hotlist (HOT_THRESHOLD raised from 6 to 10 in the middle of a scan, each set's offers checked against one
+       of the two values). The drain thresholds are planned.
 
 S-1, S-4, S-5, S-10, S-11 and S-13 are closed by the specification and the integration notes. S-2 is closed in the
 line-cache bank, which holds an allocation in a register of its own so that validates never wait behind it. S-6 is
@@ -383,3 +384,80 @@ S row are listed once, under their S number.
      - The held data has no reset and is loaded only while the handshake is idle, and after a ring reset the node waits
        for the core's acknowledge to fall before it requests again.
      - +test=resets (ring reset alone in mid-traffic)
+
+Review of the multi-host revision
+---------------------------------
+
+The multi-host revision's plan was given to one reviewer who had no part in the revision and who worked only from the
+requirements and the revised plan. The reviewer worked the concrete cases in the table through it and rechecked the
+revision's arithmetic. Every fix below is now in the plan and the interface. The runs named are those of the
+revision's bench, which is not built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - MH-1
+     - Budgets {0, 255, 255, 255}. Host 0's pages are the hottest, fill the hot-list and are all denied at the drain.
+       Denied entries stay unchanged, so they win every later scan and hosts 1 to 3 never migrate.
+     - serious
+     - The core's copy of TOKEN_BUDGETS gives a 4-bit "budget is zero" vector, broadcast to the banks with the root
+       key, and a bank never offers a page whose host's bit is set. A host with a small budget above zero can still
+       fill the list and keep other hosts out for that epoch, which is stated as a limit.
+     - +test=hosts (host 0 at budget 0 with enough hot pages to fill the list)
+   * - MH-2
+     - Hosts 1 and 2 both make page P hot. Both entries are offered and inserted, and the heap's page-uniqueness
+       assertion fails on the second.
+     - serious
+     - The uniqueness assertion compares {host, page}.
+     - +test=hosts (one page listed for two hosts), and the assertion in every run
+   * - MH-3
+     - Continuing MH-2, host 2's migrate of P is sent while host 1's is still outstanding. The interface promised a
+       migrate of a page already local, and two outstanding migrates of one page had no specified outcome.
+     - serious
+     - The block sends the second migrate. The interface, under Requests that meet, requires the front end to complete
+       a migrate of a page already local or already being migrated without error and without moving it again, as a
+       rule for the integration notes.
+     - +test=hosts (second migrate while the first is outstanding, completed by the front-end model)
+   * - MH-4
+     - 245 invalid entries keep host 0 from the last epoch ahead of 10 valid ones. Each invalid pop decrements host 0's
+       count, which wraps to 21, and host 0's hottest pages are denied.
+     - minor
+     - A pop decrements its host's count and gives K(h) only when the popped root is valid.
+     - bench assertion that no host count in the heap goes below zero, in every run
+   * - MH-5
+     - Host 1's budget is 0 and a ring reset ends late in a scan. The drain starts before the reset values reach the
+       core and denies host 1 everything, against the rule that the next drain gives every host 255.
+     - minor
+     - A drain that starts while the ring is in reset, or within 64 core cycles after it ends, uses either the old
+       budgets or 255 for every host.
+     - +test=resets (ring reset cases)
+   * - MH-6
+     - The ring-reset check of the resets run needs the next drain to deny nothing and also to show that budgets
+       written in the first ring cycle took effect. Both hold only with budgets that deny nothing.
+     - minor
+     - Split into a ring reset with only a read in the first ring cycle (0xFFFFFFFF, then a drain that denies nothing)
+       and a ring reset with a first-cycle write of budgets that deny, with the next drain checked against them.
+     - +test=resets (both cases)
+   * - MH-7
+     - Firmware writes TOKEN_BUDGETS to 0, and a later read of 0x07 returns the single-host stepping's value.
+     - minor
+     - STATUS bit 1 is a read-only revision flag, 1 in the revision and 0 in the base.
+     - +test=tokens (STATUS bit 1 reads 1)
+   * - MH-8
+     - Scan-netlist utilization of about 52.6% fails the base's floorplan check (51% within 1.5 points) and the
+       revision had no target of its own.
+     - minor
+     - Target 55% within 1.5 points, measured by the floorplan script on the routed database (base 52.3%), with the
+       estimate of about 54% recorded beside it. The floorplan-stage figure of the revision is recorded, not held
+       to 51%.
+     - floorplan script on the revision's routed database at sign-off
+
+The review also checked the refill timing, the token arithmetic, a core reset alone, the tag and register-file words,
+the class formula, the page-table loop budget, the scan offer, the register addresses and counter widths, the line
+cache's indifference to the host, the bench's run count and the area estimate, and found them sound.

@@ -469,3 +469,208 @@ Requests that meet
   pushed out.
 * A configuration write while in use: requests handled during the copy may use the old or the new value.
 * A counter read while its event occurs: either value is correct.
+
+Multi-host revision
+-------------------
+
+In the multi-host revision up to four hosts share the expander. The pins, their order, the address split, the ring
+flit format and every rule in the sections above stay as they are, except where this section changes them. With every
+request from one host and TOKEN_BUDGETS at its reset value, the revision behaves as the single-host stepping, except
+that among pages of equal count the density class decides the drain's order and, with the hot-list full, which are
+kept. In the single-host stepping register 0x07 and registers 0x1B to 0x22 are unused and read as zero. Firmware
+tells the two apart by STATUS bit 1, which reads 1 in the revision and 0 in the single-host stepping, where it is an
+unused bit.
+
+Host ID
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Single-host stepping
+     - Multi-host revision
+   * - ``obs_host``
+     - registered with each accepted request and not read
+     - registered with each accepted request and carried to its page-table bank, where it is part of the page's
+       identity and of its hot-list key
+
+Every value of ``obs_host`` (0 to 3) is a valid host. ``obs_addr`` is the expander's own line address, so two hosts
+that access one line present the same address.
+
+The page table tracks pages per host. An entry holds a host ID beside the page tag, and a request matches an entry only
+when both its page and its host match. Section Page tracking then applies with {host, page} in place of the page.
+
+* A request from host B to a page that only host A's entry holds is a miss. It takes a way of its set by the usual
+  replacement rule, with count 1 and only its line's bit set, and that way can be the one that holds A's entry.
+* Two hosts that share a page therefore hold two entries, each with its own count, bitmap and moved flag, and the two
+  compete for the set's two ways with every other page of the set.
+* The probe of a drained page and the moved mark of its completed migrate act only on the entry of the page's own
+  host.
+* PT_ALLOCATIONS counts such a miss like any other.
+
+The line cache and the redirect port ignore the host. A read from any host hits a VALID line, whichever host's page
+caused its fill, and a write from any host invalidates or cancels it as given under Line cache. The ``rdr_*`` and
+``cmd_*`` ports carry no host.
+
+Hot-list key
+~~~~~~~~~~~~
+
+At the scan each offered page gets a density class from the number of bits set in its bitmap, taken from the same
+read as its count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Bitmap bits set
+   * - 0
+     - 0 to 15
+   * - 1
+     - 16 to 31
+   * - 2
+     - 32 to 47
+   * - 3
+     - 48 to 64
+
+The boundaries are fixed and do not follow DENSE_THRESHOLD. Lines touched between the scan and the probe count in the
+probe's density decision but not in the class.
+
+The key of step 2 of Epochs becomes {count, class, host}, compared as one 12-bit number with the count in the most
+significant bits and the host in the least. At equal counts a higher class ranks above a lower one, and at equal count
+and class a higher host number ranks above a lower one. The drain therefore pops in ascending order of count, then
+class, then host. Two pages with equal keys belong to one host and have the same count and class, and their order is
+free. An offer whose key is not above the lowest kept key while the list is full is refused, so at equal counts the
+lower class, and then the lower host, is refused or pushed out first. MIGRATE_THRESHOLD is compared with the count
+alone.
+
+Migration tokens
+~~~~~~~~~~~~~~~~
+
+Each host h has a bucket of migration tokens and a budget B(h) in TOKEN_BUDGETS. Every bucket is set to its budget in
+the cycle in which the drain starts (step 3 of Epochs), from the configuration that the core holds in that cycle.
+Tokens are spent only during the drain and the refill comes only at its start, so a refill never falls inside a drain,
+and the tokens left when a drain ends are lost at the next refill. A budget written during a drain applies from the
+next drain. A budget written before a drain applies to it when the core's copy has changed by the time the drain
+starts, which is certain 64 core cycles after the write's response.
+
+Each popped page of host h is checked in the order below, where K(h) is the number of host h's pages in the hot-list
+at that pop, the popped page included, and T(h) is the number of tokens in h's bucket before the pop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Outcome
+     - Counted in
+   * - the quarantine runs, MIGRATE_ENABLE is 0, or the count is below MIGRATE_THRESHOLD
+     - dropped without a probe, no token used
+     - DROPS
+   * - otherwise, K(h) above T(h)
+     - denied: dropped without a probe, no token used
+     - DROPS and DENIED_h
+   * - otherwise
+     - one token used, then probed and handled as in Epochs. A page no longer present is dropped and its token stays
+       spent
+     - TOKENS_h, and DROPS when dropped
+
+Pages leave in ascending key order, so the rule gives each host's tokens to its hottest pages. Take M(h) as the number
+of host h's drained pages that pass the first check, with the quarantine, MIGRATE_ENABLE and MIGRATE_THRESHOLD
+unchanged through the drain. Then exactly min(M(h), B(h)) of them use a token and max(0, M(h) - B(h)) are denied in
+that drain, and the pages that use a token are the min(M(h), B(h)) with the highest keys. Which of a host's pages with
+equal keys takes its last token is free.
+
+A host whose budget is 0 in the core's copy has none of its pages offered at the scan. A page-table bank withholds
+them whether the hot-list is full or not, and they are counted in neither CANDIDATES nor DENIED_h. A budget written
+during a scan may be seen old or new, set by set, as for HOT_THRESHOLD. A budget that becomes 0 after the scan denies
+every page of its host that passes the first check at the drain. A budget at or above the hot-list's capacity (255, or
+127 when the design is built with four heap levels in flops) never denies a page, and the reset value gives 255 to
+every host.
+
+A host with a small budget above 0 still has every page offered, so its pages can fill the hot-list. Its pages beyond
+the budget are then denied at the drain, and in that epoch they keep the pages of other hosts out of the list.
+
+A denied page is not probed and its entry is not changed, so it competes again at the next scan with its halved
+count. A token is spent per page, not per command. A page that uses one sends one migrate command, or one fill for
+each of its lines not already in the line cache, which may be none.
+
+Registers and counters
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Name
+     - Access
+     - Reset value
+     - Meaning
+   * - 0x06
+     - STATUS
+     - ro
+     - 0x2
+     - bit 0 as in Register ring, bit 1 revision flag (always 1)
+   * - 0x07
+     - TOKEN_BUDGETS
+     - rw
+     - 0xFFFFFFFF
+     - budget in pages per drain: [7:0] host 0, [15:8] host 1, [23:16] host 2, [31:24] host 3
+   * - 0x1B to 0x1E
+     - TOKENS_0 to TOKENS_3
+     - ro
+     - 0
+     - pages of host 0 to 3 that used a token
+   * - 0x1F to 0x22
+     - DENIED_0 to DENIED_3
+     - ro
+     - 0
+     - pages of host 0 to 3 denied for want of a token
+
+TOKEN_BUDGETS is a configuration register. A write stores all 32 bits, its response carries the stored value, and it is
+copied to the core with the rest of the configuration, so the four budgets always change together. The eight counters
+are 32 bits, live in the core domain like the others, wrap without saturating, and read as zero while the core is in
+reset. A counter read that starts after EPOCHS has counted the end of an epoch includes every decision of that epoch's
+drain.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect on hosts and tokens
+   * - ``core_rst_n`` alone
+     - The hot-list, the page being handled and every bucket are cleared, and tokens spent in a drain under way are
+       not returned. Commands of pages that used tokens are forgotten as in Resets. The clearing walk removes every
+       host's entries. The eight token counters read as zero and count again from zero. The ring sends
+       TOKEN_BUDGETS with the rest of the configuration, and the next drain fills the buckets from it. A request
+       accepted in the first cycle after ``obs_ready`` rises is tracked under its own host like any other.
+   * - ``ring_rst_n`` alone
+     - TOKEN_BUDGETS returns to 0xFFFFFFFF and is sent to the core when the reset ends. The core's copy changes within
+       64 core cycles of the end of the reset. A drain under way keeps its buckets and ends on the budgets it started
+       with. A drain that starts while the ring is in reset, or within 64 core cycles after the reset ends, uses either
+       the old budgets or 255 for every host, the same for all four. A later drain gives every host 255 unless
+       TOKEN_BUDGETS is written before it starts. The counters and the page table are not affected.
+   * - both
+     - as each alone
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+* Two hosts, one page, back to back: the second request is a miss and takes a way by the replacement rule, which can
+  be the way holding the first host's entry. Neither entry counts the other's accesses.
+* A page shared by two hosts can be drained for each of them, each time using its own host's token. The block sends
+  the second migrate whether or not the first has completed, so two migrates of one page can be outstanding together
+  under two IDs. The front end must complete a migrate of a page that is already in the local tier or already being
+  migrated without error and without moving the page again. This is a rule on the front end for *Kittiwake-MTE
+  integration notes*, beside its rule for a migrate of a local page.
+* Reads of one filled line from two hosts: both hit.
+* A fill for host A's page and a write of that line from host B: as for one host, under Requests that meet above.
+* Pages of two hosts with equal count and class: the lower host is popped first and, with the list full, refused or
+  pushed out first.
+* Two pages of one host with equal count and class: their order is free, and so is which of them takes the host's last
+  token.
+* A TOKEN_BUDGETS write less than 64 core cycles before a drain starts: the drain uses either the old or the new
+  budgets, the same for all four hosts.
+* A core or ring reset during a drain: as in Resets of this section.

@@ -717,21 +717,358 @@ Multi-host revision
 -------------------
 
 The final RTL drop, not built yet, lets up to four hosts share the expander. It adds a per-host migration token bucket
-refilled each epoch, keeps the host ID in two of the five spare bits of each page-table way, and widens the heap key
-with the host and a popcount density class. The key still fits the 46-bit word of the level-5 register file (37 bits
-today, leaving 9).
+refilled once per epoch, keeps the host ID in two spare bits of each page-table way, and widens the hot-list key with a
+popcount density class and the host. What the neighbours and firmware see is given in *Kittiwake-MTE interface*,
+section Multi-host revision. The host ID arrives on the existing ``obs_host`` pins and the new registers use the
+existing ring address space, so the outline, the pins and their order, and the 13 macros stay as they are.
 
-The page-table loop still tests only the count. The density class is computed from the registered candidate a cycle
-after the scan's evaluate cycle, on the candidate path, so the loop grows only by the two host bits of the tag compare.
-The drain is ascending, so a popped page uses its host's tokens only when that host's pages still in the heap do not
-outnumber its tokens, which gives the tokens to each host's hottest pages. The new ring registers use the existing
-ring address space.
+The revision is an RTL patch applied to a copy of the frozen base, built in the base outline with the base's pin
+positions read back from its routed database, and signed off with the same limits except for its utilization target,
+which is given under Size and utilization. Its sign-off configuration drops the allowance for the unread ``obs_host``.
 
-The drop adds about 8% of logic, to about 52,000 cells. With the macros counted, 8% more cell area alone takes the
-utilization from 51% to about 52%, below the 55% given for the revision, so the base outline has room for it. The base
-keeps at least 100 ps of setup slack on the page-table loop and the heap compare stages for it. The revision is an RTL
-patch applied to a copy of the frozen base, built in the base outline with the base's pin positions read back from its
-routed database, and signed off with the same limits.
+Page table
+~~~~~~~~~~
+
+The host takes the two low spare bits of each way in the 256x64 tag word.
+
+.. list-table:: Tag word in the revision
+   :header-rows: 1
+
+   * - Way 0
+     - Way 1
+     - Field
+     - Written
+   * - [16:0]
+     - [48:32]
+     - tag, A[32:16]
+     - on replacement
+   * - [17]
+     - [49]
+     - valid
+     - on replacement
+   * - [25:18]
+     - [57:50]
+     - count
+     - by every lookup and scan
+   * - [26]
+     - [58]
+     - moved
+     - by replacement, scan and moved mark
+   * - [28:27]
+     - [60:59]
+     - host
+     - on replacement, from the request
+   * - [31:29]
+     - [63:61]
+     - spare
+     - always zero
+
+The base writes zero into all five spare bits on every write, so its host field is always zero. In the revision a
+replacement writes the request's host beside its tag. A hit leaves the field alone, since a hit already means that the
+host matches, and a scan or a moved mark never changes it. The clearing walk writes zero.
+
+The ingress already carries the host to the bank in ``pt_request_t``, where the base drops it. The revision keeps it in
+the request queue and registers it with the tag in the slot-select cycle, so both sides of the compare are ready when
+the evaluate cycle begins. The tag compare then covers 19 bits on each way. The two ways may hold one tag with
+different hosts, so the duplicate-tag assertion checks {tag, host}.
+
+PROBE_READ and PROBE_MARK_MOVED carry the host and match {tag, host}. A migrate's ID-table entry keeps the host in its
+two way bits, which a migrate doesn't use, so the moved mark reaches the right host's entry without a wider table.
+
+Candidate path
+~~~~~~~~~~~~~~
+
+The scan's offer test stays in the evaluate cycle and uses the count and host only, so the popcount never enters the
+loop (DR-10 of *Kittiwake-MTE design review*). With the hot-list full a bank now withholds an offer only when its count
+is below the root's count. The base also withholds at equal counts, but a page with the root's count can now have a
+higher key through its class or host, and the heap must see it. The root key broadcast to the banks stays the 8-bit
+count.
+
+A bank also withholds every offer from a host whose budget is zero, full list or not. The core side of the ring node
+reduces its copy of TOKEN_BUDGETS to a 4-bit vector with one bit per host whose budget is zero. The vector crosses to
+the centre in the configuration pipe and is broadcast to the banks beside the root key. The offer test selects the
+way's host bit from it, off the write path. Without it, a host at budget 0 with the hottest pages would fill the
+hot-list every epoch, be denied all 255 pages at the drain and keep every other host from migrating. Because the
+denied entries stay unchanged, the same pages would win again at the next scan.
+
+.. list-table:: Scan offer, cycle by cycle
+   :header-rows: 1
+
+   * - Cycle
+     - Bank
+   * - e
+     - scan evaluate, offers decided, candidate register and write register loaded at the end
+   * - e+1
+     - population count of the first offered way's bitmap, taken from the write register, and its class registered
+   * - e+2
+     - first candidate leaves with its class and host, and when both ways were offered the second way's class is
+       registered
+   * - e+3
+     - second candidate leaves
+
+The write register still holds the scan's bitmaps in cycle e+2, because the next operation's evaluate loads it only at
+the end of that cycle. One population count per bank therefore serves both ways, but the second way's class must be
+taken in e+2 and no later. The next scan operation waits for the class register as it waits for the candidate
+register, and ``scan_done`` waits for it too, so that the epoch unit's two quiet cycles still cover a candidate in
+flight. Candidates leave a bank one cycle later than in the base, which costs nothing, because the heap's issue
+interval sets the scan's length.
+
+With p the population count, the class is {p[6] | p[5], p[6] | p[4]}, which gives the boundaries of 16, 32 and 48 bits
+in the interface. A candidate grows from 35 to 39 bits (page 27, count 8, class 2, host 2). Each bank link gains four
+wires, and the gather queue's eight slots and head register four bits each.
+
+Hot-list entries
+~~~~~~~~~~~~~~~~
+
+An entry becomes {drained, valid, count 8, class 2, host 2, page 27}. The rank is {drained, valid, key}, with the
+12-bit key {count, class, host} masked by valid, so the compares are 14 bits wide where the base's are 10. The page
+takes no part in the compare. Equal keys can only come from pages of one host with equal count and class, and any order
+among them gives that host the same number of tokens, so a 39-bit compare would buy nothing and would deepen every
+compare stage. The valid and drained flags stay in flops. One page can be listed once for each host, so the heap's
+page-uniqueness assertion compares {host, page}, 29 bits.
+
+.. list-table:: Register-file word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [26:0]
+     - page, {tag, set, bank}
+   * - [28:27]
+     - host
+   * - [30:29]
+     - class
+   * - [38:31]
+     - count
+   * - [45:39] of the 32x46 file, [63:39] of the 64x64 and 128x64 files
+     - unused, written zero
+
+The base's word is {count, page} in [34:0]. The count moves up four bits and the level-5 word keeps 7 spare bits
+(25 at levels 6 and 7). The flop levels hold the same 39-bit payload, and with four heap levels in flops ``u_level5``
+holds level 4 in the same layout.
+
+The heap keeps an 8-bit count of its entries for each host. An insert adds one for the candidate's host and, when the
+root it replaces is valid, takes one from the root's host. A pop takes one from the popped page's host only when the
+popped root is valid, and a clear or a core reset sets all four to zero. Invalid entries keep the host field of an
+earlier epoch, because a clear resets only the flags, so an ungated decrement would wrap a count below zero. The pop
+of a valid root carries its host's count before the decrement, which is K(h) of the interface.
+
+Token bucket
+~~~~~~~~~~~~
+
+The migration generator holds four 8-bit buckets and loads them from the core's copy of TOKEN_BUDGETS in the cycle in
+which ``drain`` rises at its input. ``drain`` reaches the heap and the migration generator from the same register in
+the epoch unit, and a popped page reaches PAGE_CHECK a cycle after its pop, so the first decision of a drain always
+sees full buckets.
+
+PAGE_CHECK first applies the base's drop conditions and then compares K(h) with the host's bucket. A page with K(h)
+above the bucket is dropped. Otherwise the bucket is decremented in the same cycle and the page goes on to PAGE_PROBE.
+The generator decides one page at a time, and the heap takes no inserts during the drain, so neither the counts nor the
+bucket can change under a decision.
+
+The rule gives the tokens to the hottest pages. Take a host with M pages past the first checks and a budget B below M.
+A page that fails MIGRATE_THRESHOLD has a lower count than every page that passes it, so it leaves first, and at the
+first page that passes K(h) is M and the bucket holds B. A denial lowers K(h) by one and leaves the bucket, and a token
+lowers both, so the first M - B pages are denied and the last B, which have the highest keys, use the tokens. With M
+at or below B every page uses one.
+
+The event link to the counters carries each decision as {token, denied, host}, in the same pipeline as the epoch
+event, so the counters hold every decision of a drain by the time EPOCHS counts its end.
+
+Ring node and counters
+~~~~~~~~~~~~~~~~~~~~~~
+
+TOKEN_BUDGETS at 0x07 joins the configuration registers. The configuration copy grows by 32 bits in the ring node's
+held data, the core mirror and the two-stage configuration pipe to the centre, with the same handshake. The eight new
+counters follow the eleven of the base at 0x1B to 0x22, so the counter index that crosses to the core grows from 4 to
+5 bits and the counter bank's read mux grows from 11 to 19 ways. STATUS bit 1 is tied to 1 as the revision flag, and
+the base reads it as 0 because unused bits read zero.
+
+Timing
+~~~~~~
+
+The routed base has a worst setup slack of +104.3 ps at the slow corner at sign-off (run base-11), so the page-table
+loop and the heap compare stages have at least that. The loop's own routed slack is not recorded apart from this bound,
+and the plan's estimate above leaves about 400 ps. We budget the revision against the measured 104.3 ps.
+
+.. list-table:: Page-table loop, added by the revision
+   :header-rows: 1
+
+   * - Change
+     - ps
+   * - tag compare of 19 bits on each way, the same three levels of 4-input reduction as 17 bits with more fan-in
+       and wire
+     - 10
+   * - host bits through the 192-bit bypass mux, already part of the 64-bit word
+     - 0
+   * - request's host registered a cycle early with the tag
+     - 0
+   * - host written beside the tag on replacement
+     - 0
+   * - withhold test of count below root count in place of at or below, same width and off the write path
+     - 0
+   * - withhold test on the host's zero-budget bit, a 4-to-1 select in the offer decision, off the write path
+     - 0
+   * - class logic on the write register's bitmap outputs, kept behind buffers so that the bypass mux sees the base's
+       load
+     - 5
+   * - total with 5% OCV
+     - about 16
+
+We take 25 ps for the loop, which leaves at least 79 ps. The class path runs from the write register to the class
+register inside the bank channel in one full cycle of 1,220 ps. It holds the clock to output (about 50 ps), the 64-bit
+population count (300 to 700 ps, as in DR-10), two OR gates (20 ps) and the setup (30 ps), at most 800 ps, so about
+420 ps is in hand.
+
+The heap's compare phase now compares 14-bit ranks three times (smaller child, settle against each child) and drives a
+39-bit payload mux. The wider compares add about one gate level, about 20 ps, and the wider mux adds no depth. The
+insert decision (candidate key against root key, for ``cand_ready``) grows from 8 to 12 bits, about 15 ps, and still
+starts at the gather's head register. Both stay well inside the same 104.3 ps bound. Placed timing of the loop and the
+compare stages at global placement replaces these estimates, and the routed figures at sign-off are the ones that
+count. Every path through a macro stays an estimate while the macro views are typical only.
+
+Size and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Cells added by the revision (estimate)
+   :header-rows: 1
+
+   * - Unit
+     - Added logic
+     - Cells
+   * - kw_pt_bank (four)
+     - host in the queue, compare and write, population count and class register, wider candidate registers
+     - 1,400
+   * - kw_gather
+     - four bits in eight slots and the head register
+     - 100
+   * - kw_heap
+     - four bits in 31 flop entries and the stage registers, 14-bit ranks, four host counts
+     - 900
+   * - kw_migrate
+     - four buckets, the token compare, the host in probes
+     - 250
+   * - kw_ring_node
+     - TOKEN_BUDGETS, 32 bits in the held copy, mirror and pipe, zero-budget vector, eight counters, 19-way read mux
+     - 1,300
+   * - total
+     -
+     - about 4,000, of which about 900 flops
+
+That is about 8% of the planned 48,000 cells. The added cells are mostly flops, so we take them at the base's average
+of 0.145 um2 per scan-netlist cell, about 600 um2.
+
+.. list-table:: Size against the base
+   :header-rows: 1
+
+   * - Measure
+     - Base, measured
+     - Revision, estimate
+   * - cells as planned
+     - 48,000
+     - about 52,000
+   * - cells placed
+     - 49,862
+     - about 54,000
+   * - cells by sign-off's count of the final netlist
+     - 46,908
+     - about 51,000
+   * - scan-netlist cells
+     - 7,604.7 um2
+     - about 8,200 um2
+   * - utilization from the scan netlist
+     - 51.0%
+     - about 52.6%
+   * - utilization after routing (floorplan check)
+     - 52.3%
+     - about 54%
+
+The routed base holds about 500 um2 of repair, hold and clock cells beyond its scan netlist. Grown by the same 8% and
+added to the 600 um2, they give about 54% after routing, which we carry as about 55%, the figure of the
+specification, to leave room for timing repair on the wider compares. The plan's first estimate, in which 8% more cell
+area alone takes the utilization from 51% to about 52%, is the scan-netlist figure and stays recorded here. Either
+way the base outline has room.
+
+The revision's utilization target is 55% within 1.5 points (53.5 to 56.5%), measured by the floorplan script on the
+routed database, where the base measures 52.3%. The estimate of about 54% is recorded beside the measured figure. The
+floorplan-stage check, which holds the scan-netlist utilization to 51% within 1.5 points, applies to the base only.
+For the revision the floorplan-stage figure (about 52.6% estimated) is recorded and is not held to 51%.
+
+Verification
+~~~~~~~~~~~~
+
+The testbench's reference model keys page-table entries by {host, page}, ranks the hot-list by {count, class, host}
+and keeps the four buckets. The base bench drives ``obs_host`` from the low bits of the transaction tag, which the base
+never reads. In the revision that would spread each page's accesses over four entries, so the nine base runs give each
+page one host and keep their checks. The bench stays within its limit of twelve runs: two runs are added and
+``resets`` is extended, which leaves one run free.
+
+* ``tokens`` (host 1, then hosts 1 and 2, with DENSE_THRESHOLD 1 so that every page is one migrate command, and
+  thresholds low enough that halved counts still qualify):
+
+  - With a budget of 4 and 10 hot pages of distinct counts, the drain sends migrates for exactly the 4 hottest, in
+    ascending order, and TOKENS_1, DENIED_1 and DROPS rise by 4, 6 and 6 (DR-15).
+  - With no new traffic the 6 denied pages are offered at the next scan with halved counts, and the refilled bucket
+    sends the 4 hottest of them, so the tokens are used up in one epoch and full again at the next.
+  - Pages below MIGRATE_THRESHOLD are dropped without using a token or counting as denied.
+  - A budget of 0 keeps every page of its host out of the hot-list, none of them counted in CANDIDATES or DENIED, and
+    the reset value denies none.
+  - A TOKEN_BUDGETS write during a drain leaves that drain's outcome unchanged and applies to the next. A write more
+    than 64 core cycles before a drain applies to it. The register reads 0xFFFFFFFF out of reset, and a write's
+    response carries the stored value. STATUS bit 1 reads 1.
+  - A page that uses a token and is replaced in its set before its probe is dropped with its token spent, with no
+    command sent.
+
+* ``hosts`` (four hosts with budgets 2, 5, 9 and 255, under mixed traffic with a host per page):
+
+  - In every epoch each host's TOKENS and DENIED match min(M, B) and max(0, M - B) from the model, and only each
+    host's hottest pages get commands.
+  - One page accessed by two hosts holds two entries with their own counts, an access by a third host to that page
+    replaces the entry with the lower count, and the page can be migrated once for each host. Both hosts' entries of
+    the page are listed together without failing the heap's uniqueness assertion, and the second migrate is sent while
+    the first is still outstanding. The front-end model completes it without error and without moving the page again.
+  - Host 0 at budget 0 with 300 pages hotter than every page of hosts 1 to 3, enough to fill the hot-list, and hosts 1
+    to 3 at budget 255. Host 0's pages are never offered or denied, the kept set holds only pages of hosts 1 to 3, and
+    their tokens and commands match the model in every epoch.
+  - A line filled for host 0's page hits on a read from host 3, and after a write of it from host 2 no later read hits.
+  - With every budget at 255, pages of equal count spread over the four classes and four hosts leave in the order of
+    {count, class, host}, seen as the order of their migrate commands (DENSE_THRESHOLD 1).
+  - With the hot-list full and every offer at one count, the lower classes and hosts are refused first, and the kept
+    set equals the model's, checked as CANDIDATES less EVICTIONS and by the commands of the drain.
+
+* ``resets`` (extended, with four hosts sending and a drain under way in which every host has used some tokens):
+
+  - A core reset alone in mid-traffic. TOKENS and DENIED read zero during it and count from zero after it. The next
+    drain fills the buckets from the TOKEN_BUDGETS written before the reset, and its outcome equals that of a drain
+    after a clean start. A request from host 2 accepted in the first cycle after ``obs_ready`` rises starts a new
+    entry under host 2.
+  - A ring reset alone in mid-traffic, with only a read of TOKEN_BUDGETS in the first ring cycle after
+    ``ring_in_ready`` rises. The read returns 0xFFFFFFFF, the drain under way ends on its old budgets, and the next
+    drain denies nothing.
+  - A ring reset alone in mid-traffic, with a TOKEN_BUDGETS write in the first ring cycle after ``ring_in_ready``
+    rises that stores budgets which deny. The drain under way ends on its old budgets, and the next drain is checked
+    against the written ones.
+
+In every run an assertion in the bench checks that no host count in the heap goes below zero. The timing side of DR-10
+is covered by placed timing of the loop in the revision's database, not by a bench run. The new runs hold the bench to
+its 40-second limit only if each keeps to a few short epochs (EPOCH_LENGTH 4,096).
+
+Limits of the revision
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The host order at equal count and class is fixed, so when the hot-list is full host 0's pages are pushed out before
+  host 3's. Budgets can't make up for that, because they act only on pages that were kept.
+* A page shared by several hosts takes a way for each, and a set that holds it for two hosts has no way left for other
+  pages.
+* A token given to a page that has left the table by its probe is lost for that drain, and the host's next page in
+  line was already denied.
+* Only a budget of zero keeps a host's pages out of the hot-list. A host with a small budget above zero can still fill
+  the list, and its pages denied at the drain then keep other hosts' pages out for that epoch.
+* A page drained for two hosts gets two migrates, and the second can be sent while the first is outstanding. The
+  front end must complete it without moving the page again.
+* The class is taken at the scan and can lag the bitmap that the probe returns.
+* The base's open IR drop at the heap's register-file column carries over, with a little more switching beside it
+  from the wider heap stages.
 
 Known limitations
 -----------------
