@@ -15,11 +15,13 @@ MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64 fake
 
 # The platform sets DONT_USE_CELLS itself, so the additions go on the command line.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+FLOW_CONFIG ?= flow/config.mk
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(VARIANT) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+KW_DESIGN ?= design.json
+RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(KW_DESIGN)"))["files"]))')
 FLOORPLAN_SCRIPTS = $(STAMPS)/settings_place.mk flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/layout.tcl \
 	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_SCRIPTS = $(STAMPS)/settings_place.mk flow/scan_stitch.tcl flow/supply_connect.tcl
@@ -46,7 +48,7 @@ $(eval $(call stage_settings,cts,ROUTING))
 $(eval $(call stage_settings,route,FINISH))
 
 # SYNTHESIS
-$(eval $(call content_stamp,synth,design.json $(RTL_FILES) $(STAMPS)/settings_place.mk))
+$(eval $(call content_stamp,synth,$(KW_DESIGN) $(RTL_FILES) $(STAMPS)/settings_place.mk))
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
@@ -68,7 +70,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	$(ORFS) do-cts
 
 # GLOBAL AND DETAILED ROUTING, FILL CELLS
-ROUTE_SCRIPTS = $(STAMPS)/settings_route.mk
+ROUTE_SCRIPTS = $(STAMPS)/settings_route.mk flow/route_margins.tcl flow/supply_connect.tcl
 $(eval $(call content_stamp,route,$(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)))
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 	$(ORFS) do-route
@@ -143,7 +145,7 @@ early: $(RESULTS)/3_place.odb
 # The pin check holds every signal pin to the edge, layer, order and position that the
 # base placement gave it, as written in doc/kittiwake_pins.csv.
 PIN_ODB ?= $(RESULTS)/3_place.odb
-PIN_BUILD = build/pins
+PIN_BUILD = build/pins/$(VARIANT)
 pin-reference: $(RESULTS)/3_place.odb
 	@mkdir -p $(PIN_BUILD)
 	ODB=$(RESULTS)/3_place.odb OUT=$(PIN_BUILD)/reference.csv openroad -no_splash -exit scripts/pin_positions.tcl
@@ -170,13 +172,13 @@ ci-flow: check-flow check-floorplan test-floorplan-check pin-check test-pin-chec
 
 # SCAN AND FOUR-STATE CHECKS
 SCAN_ODB ?= $(RESULTS)/3_place.odb
-DFT_BUILD = build/dft
+DFT_BUILD = build/dft/$(VARIANT)
 .PHONY: scan-flush four-state test-dft-checks
 scan-flush: $(SCAN_ODB)
 	ODB=$(SCAN_ODB) OUT=$(DFT_BUILD)/scan_flush openroad -no_splash -exit scripts/scan_flush.tcl
 
 four-state: $(SCAN_ODB)
-	SOURCE=rtl OUT=$(DFT_BUILD)/four_state_rtl openroad -no_splash -exit scripts/four_state.tcl
+	SOURCE=rtl DESIGN=$(KW_DESIGN) OUT=$(DFT_BUILD)/four_state_rtl openroad -no_splash -exit scripts/four_state.tcl
 	SOURCE=$(SCAN_ODB) OUT=$(DFT_BUILD)/four_state_netlist openroad -no_splash -exit scripts/four_state.tcl
 
 # Both checks must reject a netlist with two chains crossed and one with an unreset control output.
@@ -198,8 +200,10 @@ test-dft-checks: $(RESULTS)/3_place.odb $(RESULTS)/1_synth.odb
 # The README's test command. The function checks and the flow through placement run side by side.
 SIGNOFF_BUILD = build/signoff
 .PHONY: check check-function check-physical
-check-function:
-	signoff run signoff/kittiwake.toml --only lock,design,bench,coverage,mutants,goals --out $(SIGNOFF_BUILD)/function
+# The outline's goal needs the die area, which the placement check reads from the placed database.
+check-function: $(RESULTS)/3_place.odb
+	signoff run signoff/kittiwake.toml -D variant=$(VARIANT) -D stage=3_place \
+		--only lock,design,bench,coverage,mutants,placement,goals --out $(SIGNOFF_BUILD)/function
 
 check-physical: ci-flow scan-flush four-state test-dft-checks
 
@@ -207,7 +211,7 @@ check:
 	$(MAKE) -j2 check-function check-physical
 
 # REPORTS
-.PHONY: timing unit-cells clock-report test-clock-report
+.PHONY: timing unit-cells clock-report test-clock-report reserve-report test-reserve-report
 # Slack at both corners with placement parasitics, in the flow's mode and in func
 timing: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=scripts/timing_summary.tcl CHECK_ODB=3_place.odb \
@@ -241,6 +245,20 @@ test-clock-report: $(RESULTS)/4_cts.odb
 	grep "FAIL core_clk slow port skew" $(FLOW_BUILD)/logs/asap7/kittiwake/$(VARIANT)/clock_report_skewed.log
 	grep "CLOCK REPORT FAIL" $(FLOW_BUILD)/logs/asap7/kittiwake/$(VARIANT)/clock_report_skewed.log
 
+# Setup slack that the base keeps on the page-table loop and the heap compare stages
+RESERVE_ODB ?= 4_cts.odb
+reserve-report: $(RESULTS)/4_cts.odb
+	$(ORFS) run RUN_SCRIPT=scripts/reserve_report.tcl CHECK_ODB=$(RESERVE_ODB) \
+		CHECK_SDC=constraints/func.sdc RUN_LOG_NAME_STEM=reserve_report
+	grep -q "RESERVE REPORT PASS" $(FLOW_BUILD)/logs/asap7/kittiwake/$(VARIANT)/reserve_report.log
+
+# The reserve report must reject the design under 100 ps more setup uncertainty.
+test-reserve-report: $(RESULTS)/4_cts.odb
+	$(ORFS) run RUN_SCRIPT=scripts/reserve_report.tcl CHECK_ODB=$(RESERVE_ODB) \
+		CHECK_SDC=tests/cases/reserve_tight.sdc RUN_LOG_NAME_STEM=reserve_report_tight
+	grep "FAIL page-table loop" $(FLOW_BUILD)/logs/asap7/kittiwake/$(VARIANT)/reserve_report_tight.log
+	grep "RESERVE REPORT FAIL" $(FLOW_BUILD)/logs/asap7/kittiwake/$(VARIANT)/reserve_report_tight.log
+
 # Cells are drawn only at full size, so the picture is taken large and then reduced.
 doc/kittiwake_placed.png: $(RESULTS)/3_place.odb scripts/layout_image.tcl
 	ODB=$(RESULTS)/3_place.odb PNG=$(FLOW_BUILD)/placed.png QT_QPA_PLATFORM=offscreen \
@@ -252,18 +270,59 @@ doc/kittiwake_routed.png: $(SIGNOFF_RESULTS)/6_final.gds scripts/layout_image.tc
 		openroad -gui -no_splash scripts/layout_image.tcl
 	convert $(FLOW_BUILD)/routed.png -resize 1000x -colors 16 PNG8:$@
 
+# MULTI-HOST REVISION
+# The revision is the frozen base with the patches in eco/multihost applied to a copy of
+# its RTL, testbench and design file. It is built in a flow variant of its own with the
+# base's outline, pins, macro columns, grid and clock scripts.
+MH_VARIANT = multihost
+MH_SOURCE = build/multihost/src
+MH_PATCHES = eco/multihost/rtl.patch eco/multihost/bench.patch
+MH_MAKE = $(MAKE) VARIANT=$(MH_VARIANT) KW_DESIGN=$(MH_SOURCE)/design.json FLOW_CONFIG=flow/multihost.mk \
+	SIGNOFF_CONFIG=signoff/kittiwake_multihost.toml ROUTED_TARGET=ROUTED_UTILIZATION=0.55
+.PHONY: multihost-source multihost multihost-check
+multihost-source:
+	rm -rf $(MH_SOURCE)
+	mkdir -p $(MH_SOURCE)
+	cp -r rtl tb design.json $(MH_SOURCE)/
+	for patch in $(MH_PATCHES); do patch -s -p1 -d $(MH_SOURCE) < $$patch || exit 1; done
+	$(PYTHON) scripts/relocate_design.py $(MH_SOURCE)/design.json $(MH_SOURCE)
+
+multihost: multihost-source
+	$(MH_MAKE) gds
+
+# The revision's function checks, as CI runs them for the base
+multihost-check: multihost-source
+	signoff run signoff/kittiwake_multihost.toml --only design,bench,coverage,mutants \
+		--out $(SIGNOFF_BUILD)/multihost_function
+
 # WHOLE SIGN-OFF
 # Rebuilds every stage that changed, then runs the sign-off command and the project's own
-# scripts on the final database.
-.PHONY: signoff
+# scripts on the final database: the base first, then the multi-host revision, whose pins
+# are held to the base's positions and order in doc/kittiwake_pins.csv.
+SIGNOFF_CONFIG ?= signoff/kittiwake.toml
+.PHONY: signoff signoff-one
+signoff:
+	status=0; \
+	$(MAKE) signoff-one || status=1; \
+	{ $(MAKE) multihost-source && $(MH_MAKE) signoff-one; } || status=1; \
+	exit $$status
+
 # Every check runs even when an earlier one fails, and the target fails if any did.
-signoff: $(SIGNOFF_RESULTS)/6_final.gds
+signoff-one: $(SIGNOFF_RESULTS)/6_final.gds
+	@echo "Signing off $(SIGNOFF_RESULTS)/6_final.odb with $(SIGNOFF_CONFIG)"
 	status=0; \
 	$(MAKE) scan-flush four-state SCAN_ODB=$(SIGNOFF_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) pin-check PIN_ODB=$(SIGNOFF_RESULTS)/6_final.odb || status=1; \
-	ODB=$(SIGNOFF_RESULTS)/6_final.odb CONFIG=flow/config.mk openroad -no_splash -exit scripts/check_floorplan.tcl || status=1; \
+	ODB=$(SIGNOFF_RESULTS)/6_final.odb CONFIG=flow/config.mk $(ROUTED_TARGET) \
+		openroad -no_splash -exit scripts/check_floorplan.tcl || status=1; \
 	{ $(ORFS) FLOW_VARIANT=$(SIGNOFF_VARIANT) run RUN_SCRIPT=scripts/clock_report.tcl CHECK_ODB=6_final.odb \
 		CHECK_SPEF=6_final.spef CHECK_SDC=constraints/func.sdc RUN_LOG_NAME_STEM=clock_report && \
 		grep -q "CLOCK REPORT PASS" $(FLOW_BUILD)/logs/asap7/kittiwake/$(SIGNOFF_VARIANT)/clock_report.log; } || status=1; \
-	signoff run signoff/kittiwake.toml -D variant=$(SIGNOFF_VARIANT) --out $(SIGNOFF_BUILD)/full || status=1; \
+	{ $(ORFS) FLOW_VARIANT=$(SIGNOFF_VARIANT) run RUN_SCRIPT=scripts/reserve_report.tcl CHECK_ODB=6_final.odb \
+		CHECK_SPEF=6_final.spef CHECK_SDC=constraints/func.sdc RUN_LOG_NAME_STEM=reserve_report && \
+		grep -q "RESERVE REPORT PASS" $(FLOW_BUILD)/logs/asap7/kittiwake/$(SIGNOFF_VARIANT)/reserve_report.log; } || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) --out $(SIGNOFF_BUILD)/$(SIGNOFF_VARIANT) || status=1; \
 	exit $$status
+
+# HAND-OFF VIEWS
+include views.mk

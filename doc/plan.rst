@@ -416,6 +416,22 @@ to. Over the macro columns the M6 mesh is thinned to leave tracks for the east-w
 within 3% per rail at the workload's power, with 2.0 mW for each 256x128, 1.2 mW for each 256x64 and 0.8 mW for each
 register file added to the cells' own power.
 
+The register files set the grid. Each draws about 5.2 mW at the workload (its Liberty power and the 0.8 mW), over a
+column only 6 to 8 um wide, and M5 is the most resistive strap layer (0.46 ohm a square, so 3.9 ohm/um at 0.12 um).
+In run base-11 the M7 straps stood 21.6 um apart for each rail, and the current reached the level-5 file along 7 um of
+M6 and then down its M5 straps, for a VDD drop of 4.50%. The grid of run base-12 changes two things.
+
+* The M7 straps stand 10.8 um apart for each rail, with VDD and VSS 5.4 um apart, and their offset is taken from the
+  register-file column's west edge, so that one strap of each rail runs over the column. M7 carries almost no signals
+  (about 1 mm in base-11), so the extra straps cost nothing in routing, and every other column gets its supply from at
+  most 5.4 um away as well.
+* The register files' own grid has M5 straps at twice the density of the SRAMs' (a pair every 1.35 um), which halves
+  the resistance between the M6 crossings and the files' M4 pins. The M6 mesh over the column is not made denser,
+  because every east-west bus that crosses the centre must cross the column on M6.
+
+On base-11's placement and power, the new grid gives 1.96% on VDD and 1.50% on VSS, both at the level-5 file, which
+leaves about a point for the multi-host revision's added logic around the heap.
+
 Clock structure
 ---------------
 
@@ -438,6 +454,16 @@ single centre tap drove 4,170 registers, so its branch was a level deeper than t
 (run base-9) gives the band between the inner bank channels three taps, placed at the sixth, half and five-sixth points
 of its registers, and builds the trunk, taps, tree and clock gates from SLVT cells, which are about a seventh faster
 than LVT and add a few hundred cells to the SLVT share.
+
+Run base-11 showed two faults that only the routed database made plain, and run base-12 fixes both in the tree scripts.
+
+* Each macro clock pin is 25 fF, and hung on a leaf it slowed that leaf's edges to 127 ps at the typical corner against
+  the 60 ps limit. Every macro now gets a clock buffer of its own beside its clock pins (x8 for one pin, x12 for a
+  register file's two), driven from the net one level above the registers that the macro faces. A page-table bank's
+  macros keep their lead, since their buffer hangs on the input net of the bank's write gate.
+* A completion event register that placement put beside bank 1 took the bank tap and arrived 24 ps ahead of every
+  other port register, which made the routed port-register skew 66.1 ps. The registers on north and south port paths
+  now take only the three centre taps, under the pins, wherever placement puts them.
 
 Sizes and margins
 -----------------

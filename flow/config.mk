@@ -48,6 +48,9 @@ export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = flow/supply_connect.tcl
 export SKIP_REPORT_METRICS = 1
+# Base-11 met every slew limit with global-route parasitics, and its extraction put 44 pins
+# up to 7% over, so repair aims 15% under the limit.
+export SLEW_MARGIN = 15
 
 # CLOCK TREE
 # The hook builds the trunk and hands its tap nets to the tree builder. Timing is
@@ -64,6 +67,10 @@ export HOLD_SLACK_MARGIN = 10
 # Repair after global route works at both corners with the flow SDC, whose scan enable
 # into the ring flops has its own bound.
 export POST_GLOBAL_ROUTE_TCL = flow/supply_connect.tcl
+# Hold is repaired after global route with 15 ps in hand, where the tree stage used 10. In
+# base-11 the extraction took one scan hop 12.4 ps below its global-route estimate.
+export PRE_GLOBAL_ROUTE_TCL = flow/route_margins.tcl
+export KW_ROUTE_HOLD_MARGIN = 15
 export DETAILED_ROUTE_END_ITERATION = 40
 
 # FINISH

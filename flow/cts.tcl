@@ -152,15 +152,36 @@ foreach inst [$block getInsts] {
   $inst swapMaster $gate_master
 }
 
+# PORT REGISTERS
+# Registers on the north and south port paths share one reference, the mean clock arrival,
+# so they stay on the centre taps under the pins wherever placement put them. In base-11 a
+# completion event register placed by bank 1 took the bank tap and arrived 24 ps ahead of
+# every other port register.
+set port_registers {}
+set port_pins {}
+foreach port [get_ports {obs_* rdr_* cmd_* cpl_*} -filter "direction == input"] {
+  lappend port_pins {*}[get_fanout -from $port -endpoints_only -flat]
+}
+foreach port [get_ports {obs_* rdr_* cmd_* cpl_*} -filter "direction == output"] {
+  lappend port_pins {*}[get_fanin -to $port -startpoints_only -flat]
+}
+foreach pin $port_pins {
+  if {[get_property $pin is_port]} continue
+  dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+}
+puts "Clock: [dict size $port_registers] registers on north and south port paths"
+
 # SINKS TO TAPS
-# Every register and clock gate moves to the tap nearest to it along the strip.
+# Every other register and clock gate moves to the tap nearest to it along the strip.
 set moved 0
 foreach iterm [$core_clock_net getITerms] {
   set inst [$iterm getInst]
   if {[$inst getName] eq "core_clk_root_buf"} continue
   set x [expr {[lindex [$inst getLocation] 0] / double($micron)}]
+  set port_register [dict exists $port_registers [string map {\\ ""} [$inst getName]]]
   set nearest ""
   dict for {tap tap_x} $taps {
+    if {$port_register && ![string match centre* $tap]} continue
     if {$nearest eq "" || abs($x - $tap_x) < abs($x - [dict get $taps $nearest])} {
       set nearest $tap
     }

@@ -24,52 +24,88 @@ proc behind_gate {net} {
   return 0
 }
 
-# MACRO CLOCK PINS
-# A macro is clocked a little ahead of the registers that write it. The head start
-# covers the fakeram's 50 ps of input hold in place of about five hold buffers an
-# input, and the read path into the write register gains the same time. A page-table
-# bank's macros take the clock at the input of the bank's write gate. Any other macro
-# shares the leaf of the nearest free-running register of its own unit.
-set gated {}
+# MACRO CLOCK DRIVERS
+# Every macro gets a clock buffer of its own beside its clock pins, because a 25 fF macro
+# clock pin hung on a leaf slows the edges of that leaf's registers. The buffer takes its
+# input one level above the registers that the macro faces, so it stands beside their leaf
+# buffer. A page-table bank's macros take the clock at the input of the bank's write gate,
+# so they are clocked a little ahead of the write registers. That lead covers the fakeram's
+# 50 ps of input hold, and the read path into the write register gains the same time. Any
+# other macro stands beside the leaf of the nearest free-running register of its own unit.
+proc driver_input {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set input [[$iterm getInst] findITerm A]
+      if {$input ne "NULL"} {
+        return [$input getNet]
+      }
+    }
+  }
+  return $net
+}
+
+set macro_pins {}
 foreach pin $::macro_clock_pins {
-  lassign $pin name pin_name
+  dict lappend macro_pins [lindex $pin 0] [lindex $pin 1]
+}
+
+set gated {}
+dict for {name pin_names} $macro_pins {
   set macro [$block findInst $name]
-  set macro_pin [$macro findITerm $pin_name]
   regsub {\.[^.]+\.[^.]+$} $name "" unit
+  set box [[$macro findITerm [lindex $pin_names 0]] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
   set write_gate [$block findInst "$unit.u_write_gate.u_icg"]
   if {$write_gate ne "NULL"} {
-    set clock_net [[$write_gate findITerm CLK] getNet]
-    $macro_pin connect $clock_net
-    puts "Clock: $name/$pin_name on [$clock_net getName], ahead of the write gate"
-    continue
+    set parent [[$write_gate findITerm CLK] getNet]
+  } else {
+    set best ""
+    set best_distance 0
+    foreach inst [$block getInsts] {
+      if {![string match SDFH* [[$inst getMaster] getName]]} continue
+      if {[string first "$unit." [$inst getName]] != 0} continue
+      set leaf [[$inst findITerm CLK] getNet]
+      if {![dict exists $gated $leaf]} {
+        dict set gated $leaf [behind_gate $leaf]
+      }
+      if {[dict get $gated $leaf]} continue
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 931 "$name: no free-running register in $unit to share a clock with"
+    }
+    set parent [driver_input $best]
   }
 
-  set pin_box [$macro_pin getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best ""
-  set best_distance 0
-  foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    if {[string first "$unit." [$inst getName]] != 0} continue
-    set leaf [[$inst findITerm CLK] getNet]
-    if {![dict exists $gated $leaf]} {
-      dict set gated $leaf [behind_gate $leaf]
-    }
-    if {[dict get $gated $leaf]} continue
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
+  # One clock pin takes an x8 buffer and two take an x12. The buffer stands just outside
+  # the macro edge that carries the pins.
+  set master [[ord::get_db] findMaster [expr {[llength $pin_names] > 1 ? "BUFx12f_ASAP7_75t_SL" : "BUFx8_ASAP7_75t_SL"}]]
+  set macro_box [$macro getBBox]
+  set gap [expr {[$block getDbUnitsPerMicron] / 2}]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set x [expr {[$macro_box xMin] - $gap - [$master getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $gap}]
   }
-  if {$best eq ""} {
-    utl::error FLW 931 "$name: no free-running register in $unit to share a clock net with"
+  set stem [regsub -all {\W+} [string map {\\ ""} $unit] _]_[regsub {^.*\.(u_\w+)\.u_macro$} $name {\1}]
+  set buffer [odb::dbInst_create $block $master ${stem}_clock_buf]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  set clock_net [odb::dbNet_create $block ${stem}_clock]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm Y] connect $clock_net
+  foreach pin_name $pin_names {
+    [$macro findITerm $pin_name] connect $clock_net
   }
-  $macro_pin connect $best
-  puts "Clock: $name/$pin_name on [$best getName]"
+  puts "Clock: $name on ${stem}_clock, [$master getName] from [$parent getName]"
 }
 
 # TIMING AGAINST THE BUILT TREE

@@ -238,9 +238,26 @@ foreach chain $chains {
     $input disconnect
     $input connect $net
   } else {
+    # A port that synthesis left without a buffer gets one at its pin, so the last flop
+    # never drives the port's wire and load itself.
     set tie_net $tied
     $bterm disconnect
-    $bterm connect $net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_${index}_buf"]
+    [$buffer findITerm A] connect $net
+    set port_net [odb::dbNet_create $block "scan_out_${index}_port"]
+    [$buffer findITerm Y] connect $port_net
+    $bterm connect $port_net
+    lassign [[[lindex $chain end] findITerm QN] getAvgXY] found x y
+    foreach pin [$bterm getBPins] {
+      set box [$pin getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
   }
   if {$tie_net ne "NULL" && [$tie_net getBTerms] eq "" && [llength [$tie_net getITerms]] == 1} {
     set tie [[lindex [$tie_net getITerms] 0] getInst]

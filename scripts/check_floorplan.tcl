@@ -82,6 +82,11 @@ if {$stage eq "floorplan"} {
   if {abs($utilization - 0.51) <= 0.015} { pass "$text, target 51%" } else { fail "$text, target 51%" }
 } elseif {$stage eq "placed"} {
   if {$utilization >= 0.48 && $utilization <= 0.60} { pass "$text, band 48% to 60%" } else { fail "$text, band 48% to 60%" }
+} elseif {[info exists ::env(ROUTED_UTILIZATION)]} {
+  # The multi-host revision is held to its own target on the routed database.
+  set target $::env(ROUTED_UTILIZATION)
+  set text [format "%s, fill and decap %.0f um2 left out, target %.0f%%" $text $fill_area [expr {100 * $target}]]
+  if {abs($utilization - $target) <= 0.015} { pass $text } else { fail $text }
 } else {
   # Repair and clock buffers grow the cell area after placement, and the 51% target belongs
   # to the floorplan from the netlist, so this figure is reported and never fails the check.

@@ -100,9 +100,15 @@ dict for {clock groups} $edges {
     set skew [expr {$most - $least}]
     puts [format "%s %s: port registers %d, arrival %.1f to %.1f ps, skew %.1f ps against %.1f ps" \
       $clock $corner [llength $ports] $least $most $skew $skew_limit]
+    set ordered [lsort -real -stride 2 -index 1 [concat {*}[lmap pin $port_pins value $ports {list $pin $value}]]]
+    foreach {pin value} [lrange $ordered 0 5] {
+      puts [format "  early %.1f ps %s" $value $pin]
+    }
+    foreach {pin value} [lrange $ordered end-5 end] {
+      puts [format "  late %.1f ps %s" $value $pin]
+    }
     if {$skew > $skew_limit} {
-      set late [lindex [lsort -real -decreasing -stride 2 -index 1 [concat {*}[lmap pin $port_pins value $ports {list $pin $value}]]] 0]
-      lappend failures [format "%s %s port skew %.1f ps over %.1f ps (latest %s)" $clock $corner $skew $skew_limit $late]
+      lappend failures [format "%s %s port skew %.1f ps over %.1f ps (latest %s)" $clock $corner $skew $skew_limit [lindex $ordered end-1]]
     }
   }
 }

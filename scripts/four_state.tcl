@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] scan_flush.cells.tcl]
 set started [clock seconds]
 set source [expr {[info exists ::env(SOURCE)] ? $::env(SOURCE) : "rtl"}]
 set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/dft/four_state"}]
+set design_file [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "design.json"}]
 
 try {
   # INPUTS
@@ -21,11 +22,11 @@ try {
 
   # DESIGN
   if {$source eq "rtl"} {
-    set handle [open design.json]
+    set handle [open $design_file]
     set text [read $handle]
     close $handle
     if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $text -> list]} {
-      error "design.json gives no files"
+      error "$design_file gives no files"
     }
     set design [regexp -all -inline {[^\s",]+} $list]
   } elseif {[file extension $source] eq ".odb"} {

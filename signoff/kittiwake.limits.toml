@@ -84,3 +84,10 @@ min = 0.9
 [[goal]]
 figure = "bench_max_redirect_latency_cycles"   # FIGURE redirect_latency_cycles, acceptance to redirect
 max = 4
+
+# OUTLINE, FIXED AT RTL FREEZE
+# Die 421.20 x 96.93 um (core 416.88 x 92.61 um, 4.5:1), from the frozen scan netlist at 51% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 40826
+max = 40827

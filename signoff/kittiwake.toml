@@ -3,10 +3,11 @@ design = "design.json"
 
 [vars]
 variant = "base"
+stage = "6_final"                  # 3_place in CI, where the outline and placement are judged
 
 [files]
 synth = "build/flow/results/asap7/kittiwake/$variant/1_2_yosys.v"
-odb = "build/flow/results/asap7/kittiwake/$variant/6_final.odb"
+odb = "build/flow/results/asap7/kittiwake/$variant/$stage.odb"
 gds = "build/flow/results/asap7/kittiwake/$variant/6_final.gds"
 
 [[mode]]
