@@ -1,7 +1,7 @@
 import json
 import sys
 
-path, root = sys.argv[1], sys.argv[2]
+path, root, flow_path = sys.argv[1:4]
 with open(path) as handle:
     design = json.load(handle)
 
@@ -17,4 +17,10 @@ bench["files"] = [moved(name) for name in bench["files"]]
 bench["data"] = [moved(name) for name in bench.get("data", [])]
 with open(path, "w") as handle:
     json.dump(design, handle, indent=2)
+    handle.write("\n")
+
+# The flow's copy holds only what synthesis reads, so a change to the bench alone does not
+# start the flow again.
+with open(flow_path, "w") as handle:
+    json.dump({"top": design["top"], "files": design["files"]}, handle, indent=2)
     handle.write("\n")

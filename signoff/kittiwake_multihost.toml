@@ -12,7 +12,7 @@ gds = "build/flow/results/asap7/kittiwake/$variant/6_final.gds"
 
 # The revision keeps the base's ports, pin shapes, pin order and outline.
 [frozen]
-start = "build/flow/results/asap7/kittiwake/base/6_final.odb"
+start = "build/flow/results/asap7/kittiwake/base_eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the multi-host revision is absorbed in the base's outline with every pin where the base placed it"
 
@@ -84,8 +84,8 @@ reason = "four-phase request and acknowledge of the configuration mirror and the
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.config_hold"]
-to = ["u_ring_node.u_config_mirror.config_out"]
-reason = "configuration held in the ring domain while config_valid is high, taken in the core domain after config_valid is synchronized"
+to = ["u_ring_node.u_config_mirror.config_out", "u_ring_node.u_config_mirror.budgets"]
+reason = "configuration held in the ring domain while config_valid is high, taken in the core domain after config_valid is synchronized; synthesis names the token budgets' bits of the core copy after their alias budgets"
 
 [[crossing]]
 scheme = "qualified"
