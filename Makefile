@@ -295,18 +295,24 @@ multihost-check: multihost-source
 	signoff run signoff/kittiwake_multihost.toml --only design,bench,coverage \
 		--out $(SIGNOFF_BUILD)/multihost_function
 
+# The supply grid over the heap's register-file column, from M4 to M7
+doc/kittiwake_grid.png: $(SIGNOFF_RESULTS)/6_final.gds scripts/layout_image.tcl
+	ODB=$(SIGNOFF_RESULTS)/6_final.odb PNG=$(FLOW_BUILD)/grid.png GRID=1 AREA="200 0 245 97" QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_splash scripts/layout_image.tcl
+	convert $(FLOW_BUILD)/grid.png -resize 600x -colors 32 PNG8:$@
+
 # WHOLE SIGN-OFF
 # Rebuilds every stage that changed, then runs the sign-off command and the project's own
 # scripts on the final database: the base first, then the multi-host revision, whose pins
 # are held to the base's positions and order in doc/kittiwake_pins.csv.
 SIGNOFF_CONFIG ?= signoff/kittiwake.toml
 .PHONY: signoff signoff-one
-# Each revision's final database is its ECO's (base_eco, multihost_eco), which repairs on
-# the extracted wires what the flow's estimates missed.
+# Each revision's routed database is the one signed off. The ECO (make eco) has not yet
+# completed on the base, so it stays out of this target.
 signoff:
 	status=0; \
-	$(MAKE) signoff-one SIGNOFF_VARIANT=$(VARIANT)_eco || status=1; \
-	{ $(MAKE) multihost-source && $(MH_MAKE) signoff-one SIGNOFF_VARIANT=$(MH_VARIANT)_eco; } || status=1; \
+	$(MAKE) signoff-one || status=1; \
+	{ $(MAKE) multihost-source && $(MH_MAKE) signoff-one; } || status=1; \
 	exit $$status
 
 # Every check runs even when an earlier one fails, and the target fails if any did.

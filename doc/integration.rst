@@ -145,6 +145,9 @@ DDR5 front end
   core reset completes after the quarantine ends. This includes the fill's local write.
 * A migrate command for a page that is already in the local tier must complete without error and move nothing. The
   block can send one when a moved page has left its page table or cooled to a count of zero and then heated again.
+* In the multi-host revision a page used by two hosts is listed once for each, so a second migrate of a page can be
+  sent while the first is still outstanding. The front end must complete a migrate of a page that is already local or
+  already being migrated without error and without moving it again.
 * ``cmd_ready`` may be low at any time. ``cpl_ready`` is low only while the core is in reset, and a completion must be
   held until it is accepted. Completions accepted during the quarantine are dropped and counted.
 
@@ -159,7 +162,9 @@ ring reset. The registers are listed in *Kittiwake-MTE interface*, section Regis
 Power
 -----
 
-The supply pins are VDD and VSS straps on M7, fed from above by the chip grid. The block keeps its static IR drop within
+The supply pins are VDD and VSS straps on M7, 0.544 um wide and 10.8 um apart for each rail, with VDD and VSS 5.4 um
+apart, over the whole core height. One strap of each rail runs over the heap's register-file column, which draws the
+most current for its width. The chip grid must reach every strap from above. The block keeps its static IR drop within
 3% per rail with the figures below added to the cells' own power from the workload's activity. That 3% is the block's
 share only. The drop in the chip grid above the M7 straps adds to it and must be budgeted at the chip level.
 
@@ -187,7 +192,9 @@ share only. The drop in the chip grid above the M7 straps adds to it and must be
      -
      - 19.2
 
-The cells' power and the drop are measured at sign-off and added to the hand-off record then.
+At the workload (run base-12) the block draws 75.3 mW at 800 MHz, and its own static drop is 1.96% on VDD and 1.50%
+on VSS, both at the level-5 register file, with ideal supplies on the M7 straps. The chip may therefore spend about 1%
+of each rail above the straps before the 3% of the specification is used up.
 
 Scan
 ----
@@ -198,36 +205,115 @@ in functional operation. The chains are built from SDFH flops with inverting out
 ``scan_out`` depends on each chain's length, which the scan netlist gives. Only the functional and shift modes are
 timed.
 
+Revisions
+---------
+
+The block comes in two revisions with one outline, one set of pins in one order, and the same 13 macros, so a chip
+floorplan that takes one takes the other. The single-host stepping (the base) registers ``obs_host`` and reads it
+nowhere. The multi-host revision reads it and differs only in what the ring registers and the hosts see:
+
+* TOKEN_BUDGETS (0x07, one 8-bit budget per host, reset 0xFFFFFFFF) and the counters TOKENS_0 to TOKENS_3 and
+  DENIED_0 to DENIED_3 (0x1B to 0x22) exist only in the revision. STATUS bit 1 reads 1 in the revision and 0 in the
+  base, so firmware can tell them apart.
+* A page is tracked once for each host that uses it, and a second migrate of a page can be outstanding (see DDR5 front
+  end above).
+* A host whose budget is zero has none of its pages listed, and a host out of tokens has its popped pages dropped and
+  counted in DENIED.
+
+*Kittiwake-MTE interface*, section Multi-host revision, gives the registers and the outcomes in full. Each revision is
+rebuilt from a clean checkout by ``make signoff``, which builds the base first, then applies the patches in
+``eco/multihost`` to a copy and builds the revision, runs the project's own checks on each final database, compares
+the revision's pins with the base's positions and order, and runs the sign-off command on each.
+
 Hand-off views
 --------------
+
+Every view is written from one routed results folder, from its final database (``6_final.odb``) and the extraction
+that the flow made of it, so the views of a revision always agree with each other. ``make views`` builds them from the
+folder that is signed off (``SIGNOFF_VARIANT``) into ``build/views/<variant>/``, and ``VIEWS_RESULTS`` points it at any
+other routed folder. The openroad sessions run through the flow's ``run`` target with the project's
+``scripts/views.tcl``, each in a work folder of its own under the views folder.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Format
-     - Path
+     - File
+     - Built by
+     - Rests on
    * - layout
-     - GDS
-     - not built yet
-   * - abstract
-     - LEF
-     - not built yet
-   * - timing model
-     - Liberty, slow and fast corners
-     - not built yet
+     - ``kittiwake.gds``
+     - copy of the flow's ``6_final.gds``
+     - The 13 SRAM and register-file cells are empty, because the kit has no layout for them, so their layouts must be
+       merged at the chip level.
    * - netlist
-     - Verilog, with scan
-     - not built yet
-   * - parasitics
-     - SPEF
-     - not built yet
+     - ``kittiwake.v``
+     - ``write_verilog`` on the final database, without physical-only cells
+     - Scan is stitched, and ``kittiwake_scan_chains.txt`` gives each chain's flops in shift order.
+   * - netlist with supplies
+     - ``kittiwake_pg.v``
+     - ``write_verilog -include_pwr_gnd``, without fill cells
+     - Tap cells are kept, since they join the rails.
+   * - abstract
+     - ``kittiwake.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+     - VDD and VSS are the M7 straps (20 and 21 of them). M1 to M7 are obstructed over the whole outline, so the chip
+       routes over the block on M8 and M9 only and reaches the supply pins by vias from M8.
    * - constraints
-     - SDC, modes ``func`` and ``shift``
-     - not built yet
+     - ``kittiwake_func.sdc``, ``kittiwake_shift.sdc``
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc`` sourced on the final database with its SPEF at both
+       corners, clocks propagated, then ``write_sdc``
+     - The port delays refer to the clock pin of one register inside the block, the one nearest the mean clock arrival
+       at both corners. The files therefore fit this netlist only.
+   * - timing model
+     - ``kittiwake_slow.lib``, ``kittiwake_fast.lib``
+     - ``write_timing_model`` in functional mode, one openroad session a corner, with only that corner's Liberty and
+       the SPEF loaded
+     - Slow is the kit's WC set (SS, 0.63 V, 100 C) and fast its BC set (FF, 0.77 V, 0 C). The SRAM and register-file
+       views are typical only at both corners, so every arc that passes a macro is an estimate.
+   * - parasitics
+     - ``kittiwake_slow.spef``, ``kittiwake_fast.spef``
+     - copies of the flow's ``6_final.spef``
+     - The platform has one set of extraction rules, so both corners share one extraction and the two files are the
+       same.
    * - pin order
-     - text, one pin a line with edge and position
-     - not built yet
+     - ``kittiwake_pins.csv``
+     - ``scripts/pin_positions.tcl`` reading the final database
+     - The same format as ``doc/kittiwake_pins.csv``, which ``make pin-check`` compares against.
 
-The views are built by ``make`` from the signed-off database of each revision, and the paths are filled in here when
-they exist.
+A README in the views folder names the results folder that the views came from.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models are written one corner at a time, because with both corners loaded the fast model takes the slow corner's
+clock-to-output and would hide hold misses at the top. Their SDC is a run-time copy of the functional mode without
+``set_driving_cell``, since ``write_timing_model`` adds the clock port's driver to every arc. The source latency is set
+to zero, so the ``min_clock_tree_path`` and ``max_clock_tree_path`` values of ``core_clk`` and ``ring_clk`` are the
+block's own insertion delay, and the top must balance its clock against them.
+
+Note that the models include the block's own derates (5% on cells and nets, 10% on the macros). The top must not
+derate the ``kittiwake`` cell again. Shift mode has no model, so the top times shift with the netlist, the SPEF and
+``kittiwake_shift.sdc``.
+
+On the views of run base-11 the two models differ as they should:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc (5.76 fF load)
+     - Slow (ps)
+     - Fast (ps)
+   * - ``core_clk`` to ``rdr_valid``, rise / fall
+     - 556.1 / 570.7
+     - 337.3 / 337.8
+   * - ``core_clk`` insertion, min / max
+     - 159.2 / 303.4
+     - 112.8 / 211.5
+   * - ``obs_valid`` setup / hold, rise
+     - 178.4 / 98.9
+     - 56.9 / 89.2
+
+Reading both mode files back onto the final database gave no error. In shift mode 4,626 endpoints are unconstrained,
+as with ``constraints/shift.sdc`` itself, because OpenSTA passes no clock edge through a clock gate whose test enable
+is held at 1. The sign-off command times those registers.

@@ -430,7 +430,14 @@ M6 and then down its M5 straps, for a VDD drop of 4.50%. The grid of run base-12
   because every east-west bus that crosses the centre must cross the column on M6.
 
 On base-11's placement and power, the new grid gives 1.96% on VDD and 1.50% on VSS, both at the level-5 file, which
-leaves about a point for the multi-host revision's added logic around the heap.
+leaves about a point for the multi-host revision's added logic around the heap. The sign-off runs of base-12 and of the
+revision's first pass measured the same 1.96% and 1.50%.
+
+.. figure:: kittiwake_grid.png
+   :width: 300
+
+   The supply grid over the register-file column (x 200 to 245 um) in run base-12: M7 straps (vertical, wide), the M6
+   mesh (horizontal) and the register files' own M5 straps.
 
 Clock structure
 ---------------

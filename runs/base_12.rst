@@ -79,3 +79,24 @@ Utilization after routing (own script)      52.3%                   52.6%
 The IR figures of base-11 are sign-off's. The base-11 reserve figures come from ``scripts/reserve_report.tcl`` run
 on base-11's kept database. The record check failed as it should, since setup and wire length moved, and the figures
 are recorded again on the final database.
+
+ECO
+---
+
+``make eco`` on base-12 (``flow/eco.tcl``) read the final database with its extraction and found six slew misses in
+the flow's own SDC, which takes ``scan_en`` free::
+
+    [INFO RSZ-0034] Found 6 slew violations.
+    [INFO RSZ-0038] Inserted 11 buffers in 6 nets.
+    [INFO RSZ-0033] No hold violations found.
+    ECO: 11 cells changed, 17 nets routed again
+
+With every unchanged cell locked, only the 11 buffers moved, and 17 nets lost their wires. Detailed routing still works
+over the whole die in each pass, about 12 minutes a pass on 8 threads beside other runs. Its passes gave 442 and then
+338 violations, and the third pass stood at 3,717 at 40% when it was stopped. A second start repeated 442 in its first
+pass and was stopped to end the session between runs, so the ECO has no routed result and is left out of
+``make signoff``. The electrical class stays in ``signoff/pending`` with base-12's figure.
+
+We did not read the violations of those passes, since the router writes its report only at the end. The next pass
+should bound the fanout of the scan-enable tree in the flow, so that no net reaches 111 loads, rather than repair it on
+the routed database.

@@ -12,7 +12,7 @@ gds = "build/flow/results/asap7/kittiwake/$variant/6_final.gds"
 
 # The revision keeps the base's ports, pin shapes, pin order and outline.
 [frozen]
-start = "build/flow/results/asap7/kittiwake/base_eco/6_final.odb"
+start = "build/flow/results/asap7/kittiwake/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the multi-host revision is absorbed in the base's outline with every pin where the base placed it"
 

@@ -18,59 +18,83 @@ The pin positions and order are written in `doc/kittiwake_pins.csv`, and `make p
 
 ## Targets and results
 
+Figures of the base (single-host stepping) name the run and commit that gave them. Runs base-11 and base-12 build the
+frozen RTL of commit f3f7bce; base-12 uses the flow of commit 1774ecb.
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Lookups per cycle, mixed workload | at least 0.9 | 1.000 | signoff bench, run `workload`, commit f3f7bce |
-| Request to redirect | at most 4 cycles | 4 | signoff bench, all nine runs, commit f3f7bce |
-| Lookups per cycle into one bank | one per two cycles less forced slots | 0.472, and 0.444 through a scan | signoff bench, run `saturate`, commit f3f7bce |
-| Line / branch coverage | 90% / 90% | 98.8% / 97.9% | signoff coverage, commit f3f7bce |
-| Mutants caught, all / control | 85% of 30 / 70% of 20 | 93.3% / 95.0% | signoff mutants, commit f3f7bce |
-| Setup at SS 0.63 V 100 C, 1.25 ns, func and shift | slack at least 0 | +104.3 ps (worst of func and shift, slow and fast) | signoff slack, run base-11 |
-| Hold at SS and FF, func and shift | slack at least 0 | -2.4 ps at FF on one scan input, in func and shift (fails); every other endpoint met | signoff slack, run base-11 |
-| Standard cells | about 48,000 as placed | 49,862 placed, 46,908 by sign-off's count of the final netlist | runs base-11 (CI placement), base-11 |
-| Utilization (cells, taps, macros over core) | 51% from the scan netlist | 51.0% from the scan netlist, 52.3% routed without fill | run base-11, `scripts/check_floorplan.tcl` |
-| Outline | 4.5:1, height at least 84 um plus one row | core 416.88 x 92.61 um (4.50), die 421.20 x 96.93 um | fixed at RTL freeze |
-| SLVT share of cells | at most 28% | 9.0% of 56,352 cells | run base-11, `scripts/check_floorplan.tcl` |
-| Insertion delay / skew at port registers | under 300 ps / 62.5 ps | 297.6 ps / 66.1 ps at SS with the routed SPEF (skew fails); 311.2 ps / 47.1 ps with placement estimates | run base-11, `scripts/clock_report.tcl` with the routed SPEF |
-| Clock slew, data slew, port buffers | Liberty and the SDC's limits | clock slew 127 ps against 60 ps at TT on 62 of 10,089 clock pins; data slew over 320 ps on 44 pins at SS; scan_out[7] unbuffered (all fail) | signoff clocks and electrical, run base-11 |
-| Static IR drop per rail | at most 3% | VDD 4.50% at the heap register files, under 1% elsewhere (fails) | signoff ir, run base-11 |
-| Power at the workload | recorded | 75.1 mW at 800 MHz | signoff power, run base-11 |
-| Routing, antennas, DRC, LVS | clean | routing and LVS pass (LVS traces metal to the cells' pins, since the kit has no LVS deck); DRC passes on the 86 of 430 windows it ran, with 15 rule classes that stock blocks break not judged; antennas not applicable, since the kit has no antenna rules | signoff, run base-11 |
-| Equivalence, RTL match, crossings, structure, gate simulation | pass | all pass; rtl rests 9 of 32,854 points on random cycles | signoff, run base-11 |
+| Lookups per cycle, mixed workload | at least 0.9 | 1.000 | signoff bench, run `workload`, commit 6183c9a |
+| Request to redirect | at most 4 cycles | 4 | signoff bench, all nine runs, commit 6183c9a |
+| Lookups per cycle into one bank | one per two cycles less forced slots | 0.472, and 0.444 through a scan | signoff bench, run `saturate`, commit 6183c9a |
+| Line / branch coverage | 90% / 90% | 98.8% / 97.9% | signoff coverage, run base-12 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 19 | signoff mutants, run base-12 |
+| Setup at SS 0.63 V 100 C, 1.25 ns, func and shift | slack at least 0 | +167.3 ps | signoff slack, run base-12 |
+| Hold at SS and FF, func and shift | slack at least 0 | +4.4 ps (FF) | signoff slack, run base-12 |
+| Setup reserve for the multi-host revision | 100 ps on the page-table loop and heap compare stages | 173.3 ps and 375.1 ps | `scripts/reserve_report.tcl`, run base-12 |
+| Standard cells | about 48,000 as placed (an estimate; the locked ceiling is 96,000) | 46,908 by sign-off's count, 57,625 placed with taps, hold and clock buffers | signoff size and placement, run base-12 |
+| Utilization (cells, taps, macros over core) | 51% from the scan netlist | 51.0% from the scan netlist, 52.6% routed without fill | run base-12, `scripts/check_floorplan.tcl` |
+| Outline | 4.5:1, height at least 84 um plus one row | core 416.88 x 92.61 um (4.50), die 421.20 x 96.93 um | fixed at RTL freeze; signoff goals, run base-12 |
+| SLVT share of cells | at most 28% | 8.9% of 57,625 cells | run base-12, `scripts/check_floorplan.tcl` |
+| Insertion delay / skew at port registers | under 300 ps / 62.5 ps | 285.1 ps / 35.8 ps at SS with the routed SPEF | run base-12, `scripts/clock_report.tcl` |
+| Clock slew | 60 ps at TT | 52.1 ps | signoff clocks, run base-12 |
+| Data slew and port buffers | the SDC's 320 ps; a buffer on every port | every port buffered; 60 SE pins of one scan-enable net at 502 ps (fails) | signoff electrical, run base-12 |
+| Static IR drop per rail | at most 3% | VDD 1.96%, VSS 1.50%, both at the level-5 register file | signoff ir, run base-12 |
+| Power at the workload | recorded | 75.3 mW at 800 MHz | signoff power, run base-12 |
+| Routing, antennas, DRC, LVS | clean | routing and LVS pass (LVS traces metal to the cells' pins, since the kit has no LVS deck); DRC passes on the windows it runs, with the rule classes that stock blocks break not judged; antennas not applicable, since the kit has no antenna rules | signoff, run base-12 |
+| Equivalence, RTL match, crossings, structure, gate simulation | pass | all pass | signoff, run base-12 |
 
-Run records are in `runs/` (`runs.csv`, and a note for each run that decided something). The sign-off figures are
-from `signoff run` on run base-11, recorded in `runs/signoff.csv`.
+Run records are in `runs/` (`runs.csv`, and a note for each run that decided something). `runs/signoff.csv` holds the
+figures that the sign-off command's record check compares against.
 
 ## Status
 
-The block is **not signed off**. The whole `signoff run` on the routed design (run base-11) ends in SIGNOFF OPEN:
-every check passes but four (IR drop, hold, clock slew, electrical), and `signoff/pending` lists each open item with
-its figure.
+The base is **not signed off**. The whole `signoff run` on run base-12 passes every check but electrical: one
+scan-enable net whose extracted wire gives its far loads 502 ps. `flow/eco.tcl` inserts 11 buffers for it on the
+routed database, but its detailed routing had not converged when it was stopped (run base-12-eco), so `make signoff`
+signs off the routed database of each revision. `signoff/pending` lists what is open, each with its figure and run.
 
-Closed in this pass:
-- Full scan (8 core chains and 1 ring chain, stitched by location), clock tree by the project's own trunk script with
-  taps at the bank channels and three in the centre band, repair after the tree and after global route at both
-  corners, detailed routing clean, fill and GDS. The scan flush, four-state, pin, floorplan and clock scripts run on the
-  final database in `make signoff`.
-- The sign-off probes on the global route found three faults that only a final netlist shows (buffer names equal to
-  net names, state machines re-encoded by synthesis, constant register bits without a reset). Each was fixed at its
-  cause before the RTL freeze.
+Closed in this pass, each in the script that builds the database (runs/base_12.rst):
+- IR drop, by M7 straps over the register-file column and denser M5 on the register files.
+- Clock slew, by a clock buffer of each macro's own, built in the clock-tree scripts.
+- Port-register skew, by keeping port registers on the centre taps.
+- Hold, by a larger margin after global route, and the unbuffered `scan_out`, in the scan stitch script.
 
-Open, in `signoff/pending`:
-- IR drop at the heap's register-file column, which needs M6 straps over the column (a grid change for the next pass).
-- Hold (-2.4 ps, one endpoint), clock slew on the leaves that carry macro clock pins, 44 data slews and one unbuffered
-  `scan_out`. `flow/eco.tcl` mends these on the routed database (`make eco`), but its first run stopped in detailed
-  routing on a pin whose access a new neighbour had taken (DRT-1231). The script now reroutes the nets of every cell
-  within 2 um of a changed one as well. `make signoff` signs off the routed database, and
-  `make signoff SIGNOFF_VARIANT=base_eco` the ECO's.
-- Port-register skew of 66.1 ps with the routed SPEF against 62.5 ps, and an insertion delay that is 297.6 ps routed but
-  311 ps with placement estimates. The bank macros' clock pins load the leaf that also clocks the bank's write gate;
-  a buffer of their own is in the ECO and belongs in the tree script of the next pass.
-- Mutant survivors the ports can't see: kw_epoch `ready_before`, the line-cache queue reservation and bit 18 of an
-  ERRORS counter (needs 262,144 events). Registers that flat synthesis merges (each bank's copy of the broadcast request)
-  are listed for the rtl check as retimed, so the floorplan's per-bank input registers are one register in the layout.
-- The locked limit of 96,000 cells is twice the specification's planned 48,000 (the row `cells_limit`).
-- The multi-host revision.
+Still open or listed:
+- Mutant survivors that no port shows within the bench's limits: kw_epoch `ready_before` (an epoch step one cycle
+  earlier, at a cycle the specification leaves free), the line-cache queue reservation (`obs_ready` low two cycles
+  longer after 13 write hits, which the interface allows) and bit 18 of the ERRORS counter (262,144 errored
+  completions). Registers that flat synthesis merges (each bank's copy of the broadcast request) are listed for the
+  rtl check as retimed, so the floorplan's per-bank input registers are one register in the layout.
+- Review row S-13 is covered for HOT_THRESHOLD during a scan (run `hotlist`); MIGRATE_THRESHOLD and DENSE_THRESHOLD
+  written during a drain have no run yet.
+- The multi-host revision (below).
+
+## Multi-host revision
+
+The final RTL drop lets up to four hosts share the expander: a migration token bucket for each host refilled at the
+drain, the host in two spare tag bits, and a hot-list key of {count, density class, host}. Its specification is in
+`doc/plan.rst` and `doc/interface.rst` (section Multi-host revision), and its review in `doc/design_review.rst`. The
+revision is a patch in `eco/multihost` (RTL and testbench) that make applies to a copy of the frozen base
+(`make multihost-source`), built in the base's outline with the base's pins, macro columns, grid and clock scripts
+(`make multihost`), with its own sign-off configuration `signoff/kittiwake_multihost.toml`, which keeps the locked
+limits and adds a `[frozen]` table against the base's final database (ports, pins, pin order and outline).
+
+The revision is **not signed off**. Its first pass (run multihost-1, runs/multihost_1.rst) reached GDS in the base's
+outline with every pin where the base put it, and its whole sign-off run passed 23 checks, IR drop among them. Open:
+hold (-1.3 ps on one scan hop), clock slew (84.4 ps on 11 pins of the heap's stage 5) and the own insertion figure
+(341.7 ps), 50 scan-enable slews in page-table bank 1, and the record row. Release 1.0 is not marked.
+
+| Target (revision) | Limit | Measured | Source |
+|---|---|---|---|
+| Cells | about 52,000 | 53,458 by sign-off's count, 64,639 placed | signoff size and placement, run multihost-1 |
+| Utilization after routing (own script) | about 55% (the plan's estimate was about 52% from the scan netlist) | 55.2% | `scripts/check_floorplan.tcl`, run multihost-1 |
+| Pins and outline | the base's | same positions, order, shapes and outline | `make pin-check` and signoff frozen, run multihost-1 against base-12 |
+| Setup / hold | at least 0 | +91.6 ps / -1.3 ps (fails) | signoff slack, run multihost-1 |
+| Page-table loop / heap compare setup slack | recorded | 185.0 / 365.7 ps | `scripts/reserve_report.tcl`, run multihost-1 |
+| Static IR drop per rail | at most 3% | VDD 1.96%, VSS 1.50% | signoff ir, run multihost-1 |
+| Insertion / port-register skew | under 300 ps / 62.5 ps | 341.7 ps (fails) / 39.4 ps | `scripts/clock_report.tcl`, run multihost-1 |
+| SLVT share | at most 28% | 13.5% of 64,639 cells | `scripts/check_floorplan.tcl`, run multihost-1 |
+| Bench | every run passes, 0.9 lookups per cycle, redirect in 4 cycles | 11 runs pass, 1.000, 4 | signoff bench, run multihost-1 |
 
 ## Using the repository
 
@@ -79,16 +103,19 @@ Tools: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-s
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: lock, design, bench, coverage, mutants and goals by `signoff`, beside the flow through placement with the flow, floorplan, pin, scan-flush and four-state checks, their failing cases, and `signoff --early` |
+| `make check` | the test command: lock, design, bench, coverage, mutants, placement and goals by `signoff` on the base, the revision's design, bench and coverage, and the flow through placement with the flow, floorplan, pin, scan-flush and four-state checks, their failing cases, and `signoff --early` |
 | `make place` | synthesis, floorplan, grid, pins, scan and placement; stages rerun when their inputs' content changes |
-| `make timing` | slack at both corners on the placed design |
+| `make timing`, `make clock-report`, `make reserve-report` | slack at both corners, clock insertion and port skew, and the setup reserve of the page-table loop and heap compare stages, on the placed or clock-tree database |
 | `make cts`, `make route`, `make gds` | the clock tree with repair, routing, finish and GDS |
-| `make signoff` | everything to GDS, then the project's own checks on the final database (scan flush, four-state, pins, utilization and SLVT share, clock insertion and port skew) and a whole `signoff run` |
 | `make eco` | the scripted ECO on the routed database (`flow/eco.tcl`) and its final report and GDS |
+| `make multihost-source`, `make multihost` | the revision's sources (the patches in `eco/multihost` on a copy) and its flow to GDS |
+| `make signoff` | both revisions to GDS, the base first, then the project's own checks on each final database (scan flush, four-state, pins against the base's, utilization and SLVT share, clock insertion and port skew, setup reserve) and a whole `signoff run` of each |
+| `make views` | the hand-off views (GDS, netlists, LEF, SDC by mode, Liberty at the slow and fast corners, SPEF, pin order) of the database that is signed off, in `build/views` |
 | `make doc/kittiwake_routed.png` | the layout picture of the final database |
 
 Make `build/` a link to a folder outside the checkout to keep results between checkouts. On 8 threads, `make signoff`
-takes about two and a half hours from a clean checkout, most of it in detailed routing.
+takes about five hours from a clean checkout for both revisions, most of it in detailed routing (about an hour for each
+revision) and in the two whole sign-off runs (about 25 minutes each).
 
 The project's own checks cover what `signoff` does not measure, and each has a case in `tests/cases/` that it must
 reject: `scripts/scan_flush.tcl` (a shift simulation through all nine chains), `scripts/four_state.tcl` (no control
