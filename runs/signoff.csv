@@ -9,11 +9,11 @@ kittiwake,core_area_um2,38607.3
 kittiwake,die_area_um2,40826.9
 kittiwake,excepted_endpoints,472
 kittiwake,exceptions,8
-kittiwake,hold_slack_ns,-0.002431
+kittiwake,hold_slack_ns,0.004446
 kittiwake,max_delays_ns,1.25
 kittiwake,period_ns,1.25
 kittiwake,power_mw,75.0869
-kittiwake,setup_slack_ns,0.104321
+kittiwake,setup_slack_ns,0.167256
 kittiwake,synth_cells,52281
 kittiwake,timed_endpoints,43220
-kittiwake,wire_length_um,406298
+kittiwake,wire_length_um,397921
