@@ -17,3 +17,17 @@ kittiwake,setup_slack_ns,0.167256
 kittiwake,synth_cells,52281
 kittiwake,timed_endpoints,43220
 kittiwake,wire_length_um,397921
+kittiwake_multihost,bench_cycles,31237
+kittiwake_multihost,bench_lookups_per_cycle,1
+kittiwake_multihost,bench_redirect_latency_cycles,4
+kittiwake_multihost,bench_scan_bank_lookups_per_cycle,0.444
+kittiwake_multihost,bench_single_bank_lookups_per_cycle,0.472
+kittiwake_multihost,cell_area_um2,9275.93
+kittiwake_multihost,core_area_um2,38607.3
+kittiwake_multihost,die_area_um2,40826.9
+kittiwake_multihost,hold_slack_ns,-0.00128
+kittiwake_multihost,period_ns,1.25
+kittiwake_multihost,power_mw,76.3637
+kittiwake_multihost,setup_slack_ns,0.091634
+kittiwake_multihost,synth_cells,59230
+kittiwake_multihost,wire_length_um,450339

@@ -99,7 +99,8 @@ hold (-1.3 ps on one scan hop), clock slew (84.4 ps on 11 pins of the heap's sta
 ## Using the repository
 
 Tools: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts with its asap7 platform
-(`$FLOW_HOME`), Yosys with read_slang, OpenROAD, Verilator and Icarus Verilog. Nothing else is installed.
+(`$FLOW_HOME`), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog and GNU patch. CI installs the Debian
+packages among them when they are missing.
 
 | Command | What it does |
 |---|---|
