@@ -292,7 +292,7 @@ multihost: multihost-source
 
 # The revision's function checks, as CI runs them for the base
 multihost-check: multihost-source
-	signoff run signoff/kittiwake_multihost.toml --only design,bench,coverage \
+	signoff run signoff/kittiwake_multihost.toml --only design,bench,coverage,mutants \
 		--out $(SIGNOFF_BUILD)/multihost_function
 
 # The supply grid over the heap's register-file column, from M4 to M7

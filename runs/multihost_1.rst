@@ -54,6 +54,8 @@ Open after this run:
 * crossings: the core's copy of the token budgets is named after its alias ``budgets``, so the qualified configuration
   crossing did not cover it. The configuration now lists it.
 * mutants: 25 of 30 before two checks were added to the bench (density class at 15 lines in bank 3, and a host-3 budget
-  of 9). The record check had no row for the revision.
+  of 9), and 27 of 30 (control 20 of 20) after them. The three survivors are the base's kind: the epoch step one
+  cycle earlier, the line-cache queue reservation and a high counter bit. The record check had no row for the
+  revision, and its figures are now recorded.
 
 The whole run and its figures are in build/signoff/multihost.

@@ -95,6 +95,7 @@ hold (-1.3 ps on one scan hop), clock slew (84.4 ps on 11 pins of the heap's sta
 | Insertion / port-register skew | under 300 ps / 62.5 ps | 341.7 ps (fails) / 39.4 ps | `scripts/clock_report.tcl`, run multihost-1 |
 | SLVT share | at most 28% | 13.5% of 64,639 cells | `scripts/check_floorplan.tcl`, run multihost-1 |
 | Bench | every run passes, 0.9 lookups per cycle, redirect in 4 cycles | 11 runs pass, 1.000, 4 | signoff bench, run multihost-1 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 20 (survivors: the epoch step, the line-cache reservation and a high counter bit, as in the base) | signoff mutants, commit 1924a3a |
 
 ## Using the repository
 
@@ -104,7 +105,7 @@ packages among them when they are missing.
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: lock, design, bench, coverage, mutants, placement and goals by `signoff` on the base, the revision's design, bench and coverage, and the flow through placement with the flow, floorplan, pin, scan-flush and four-state checks, their failing cases, and `signoff --early` |
+| `make check` | the test command: lock, design, bench, coverage, mutants, placement and goals by `signoff` on the base, the revision's design, bench, coverage and mutants, and the flow through placement with the flow, floorplan, pin, scan-flush and four-state checks, their failing cases, and `signoff --early` |
 | `make place` | synthesis, floorplan, grid, pins, scan and placement; stages rerun when their inputs' content changes |
 | `make timing`, `make clock-report`, `make reserve-report` | slack at both corners, clock insertion and port skew, and the setup reserve of the page-table loop and heap compare stages, on the placed or clock-tree database |
 | `make cts`, `make route`, `make gds` | the clock tree with repair, routing, finish and GDS |
