@@ -1100,8 +1100,13 @@ Limits of the revision
 * A page drained for two hosts gets two migrates, and the second can be sent while the first is outstanding. The
   front end must complete it without moving the page again.
 * The class is taken at the scan and can lag the bitmap that the probe returns.
-* The base's open IR drop at the heap's register-file column carries over, with a little more switching beside it
-  from the wider heap stages.
+* The heap's register-file column draws most of the grid's current. With the grid of run base-12 the revision's drop is
+  1.96% on VDD and 1.50% on VSS (run multihost-1), the same as the base's.
+* The revision measured 14% more cells than the base by sign-off's count (53,458 against 46,908, runs multihost-1 and
+  base-12), where this plan estimated 8%, and 55.2% utilization after routing.
+* The bench sees the {host, page} uniqueness of the hot-list only through migrates, and a host count that wraps below
+  zero only where a budget is below 255. It has no run for a budget that falls to zero between the scan and the
+  drain, nor for a TOKEN_BUDGETS write during a scan.
 
 Known limitations
 -----------------
