@@ -257,7 +257,7 @@ other routed folder. The openroad sessions run through the flow's ``run`` target
    * - abstract
      - ``kittiwake.lef``
      - ``write_abstract_lef -bloat_occupied_layers``
-     - VDD and VSS are the M7 straps (20 and 21 of them). M1 to M7 are obstructed over the whole outline, so the chip
+     - VDD and VSS are the M7 straps (40 of each in run base-12). M1 to M7 are obstructed over the whole outline, so the chip
        routes over the block on M8 and M9 only and reaches the supply pins by vias from M8.
    * - constraints
      - ``kittiwake_func.sdc``, ``kittiwake_shift.sdc``
@@ -313,6 +313,9 @@ On the views of run base-11 the two models differ as they should:
    * - ``obs_valid`` setup / hold, rise
      - 178.4 / 98.9
      - 56.9 / 89.2
+
+The views of run base-12 give ``core_clk``'s clock-tree path from 176.8 ps (minimum, rise) to 302.4 ps (maximum,
+fall) at the slow corner and from 122.5 ps to 204.1 ps at the fast corner.
 
 Reading both mode files back onto the final database gave no error. In shift mode 4,626 endpoints are unconstrained,
 as with ``constraints/shift.sdc`` itself, because OpenSTA passes no clock edge through a clock gate whose test enable
