@@ -25,7 +25,8 @@ KW_DESIGN ?= design.json
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(KW_DESIGN)"))["files"]))')
 FLOORPLAN_SCRIPTS = $(STAMPS)/settings_place.mk flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/layout.tcl \
 	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_SCRIPTS = $(STAMPS)/settings_place.mk flow/scan_stitch.tcl flow/supply_connect.tcl
+# Repair in placement reads the SDC, which the floorplan database does not hold.
+PLACE_SCRIPTS = $(STAMPS)/settings_place.mk constraints/kittiwake.sdc flow/scan_stitch.tcl flow/supply_connect.tcl
 
 # A stage reruns when the content of its inputs changes, not their dates. Run one make
 # at a time on a build folder: separate invocations race on the stamps.

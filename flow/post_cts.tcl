@@ -24,6 +24,103 @@ proc behind_gate {net} {
   return 0
 }
 
+# CLOCK BUFFERS ON THEIR LOADS' SIDE OF A MACRO
+# The tree builder clusters sinks without regard to macros and puts each buffer at its
+# loads' centre. Where that falls on a macro, the legaliser moves it to the nearer edge,
+# often the far side from most of its loads: in run multihost-1, 38 clock nets crossed a
+# macro, most of them heap leaves that the register-file column split from their
+# registers, and one of them gave 84 ps of clock slew once routed around the column.
+# A tree buffer whose loads lie mostly across a macro moves to the centre of those loads;
+# two or more loads left across a macro get a buffer of their own there, fed from the same
+# input, so that only one wire of the level above crosses. Leaves go first, so a buffer
+# above them sees where they went.
+proc across_macro {x1 y1 x2 y2} {
+  foreach box $::macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {min($x1, $x2) < $bx0 && max($x1, $x2) > $bx1 && max($y1, $y2) > $by0 && min($y1, $y2) < $by1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The loads of a clock net that lie across a macro from its driver, and the others.
+proc split_loads {driver net} {
+  lassign [$driver getLocation] x y
+  set near {}
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    if {[across_macro $x $y $load_x $load_y]} {
+      lappend far $iterm
+    } else {
+      lappend near $iterm
+    }
+  }
+  return [list $near $far]
+}
+
+proc centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set moved 0
+set split 0
+for {set pass 0} {$pass < 6} {incr pass} {
+  set changes 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(clkbuf|delaybuf)_} [$driver getName]]} continue
+    lassign [split_loads $driver $net] near far
+    if {[llength $far] > [llength $near]} {
+      $driver setLocation {*}[centre $far]
+      lassign [split_loads $driver $net] near far
+      incr moved
+      incr changes
+    }
+    if {[llength $far] < 2} continue
+    set side [odb::dbInst_create $block [$driver getMaster] clkbuf_side_$split]
+    $side setLocation {*}[centre $far]
+    $side setPlacementStatus PLACED
+    [$side findITerm A] connect [[$driver findITerm A] getNet]
+    set side_net [odb::dbNet_create $block clknet_side_$split]
+    $side_net setSigType CLOCK
+    [$side findITerm Y] connect $side_net
+    foreach iterm $far {
+      set pin [$iterm getMTerm]
+      set load [$iterm getInst]
+      $iterm disconnect
+      [$load findITerm [$pin getName]] connect $side_net
+    }
+    incr split
+    incr changes
+  }
+  if {$changes == 0} break
+}
+puts "Clock: $moved tree buffers moved to their loads' side of a macro, $split added there"
+detailed_placement
+
 # MACRO CLOCK DRIVERS
 # Every macro gets a clock buffer of its own beside its clock pins, because a 25 fF macro
 # clock pin hung on a leaf slows the edges of that leaf's registers. The buffer takes its

@@ -273,3 +273,121 @@ foreach chain $chains {
   lappend lengths [llength $chain]
 }
 puts "Scan chains: [llength $chains], lengths $lengths"
+
+# SCAN-ENABLE TREE
+# Repair buffers the scan enable for fanout alone, without regard to where its loads lie:
+# in run base-12 one buffer drove 111 scan enables over 34 x 14 um, and its routed slew
+# was 502 ps at the slow corner, against 320 ps, where placement parasitics gave 269 ps.
+# The enable's buffers are rebuilt here by location: its loads are cut into clusters of at
+# most 24 within 24 um (half-perimeter) and clear of the macros, each with a buffer at its
+# centre, and the buffers are grouped the same way, eight at a time, up to the port's
+# buffer.
+# A leaf cluster also stops short of a macro, so that its buffer stands among its loads.
+proc bisect {points count span leaf} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  set split [expr {[llength $points] > $count || $x1 - $x0 + $y1 - $y0 > $span}]
+  if {$leaf && !$split && [llength $points] > 1} {
+    foreach box $::enable_macro_boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+        set split 1
+        break
+      }
+    }
+  }
+  if {!$split} {
+    return [list $points]
+  }
+  set sorted [lsort -integer -index [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $count $span $leaf] \
+    [bisect [lrange $sorted $half end] $count $span $leaf]]
+}
+
+proc enable_buffer {name master points} {
+  set block [ord::get_db_block]
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set core [$block getCoreArea]
+  set x [expr {min(max($sum_x / [llength $points], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max($sum_y / [llength $points], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm Y] connect $net
+  foreach point $points {
+    [lindex $point 2] connect $net
+  }
+  return [list $x $y [$inst findITerm A]]
+}
+
+set ::enable_macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::enable_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set enable_root [[$block findBTerm scan_en] getNet]
+set port_loads [$enable_root getITerms]
+if {[llength $port_loads] == 1 && [[[lindex $port_loads 0] getInst] findITerm Y] ne "NULL"} {
+  set enable_root [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+}
+set enable_sinks {}
+set enable_buffers {}
+set pending [list $enable_root]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend enable_buffers $inst
+      lappend pending [[$inst findITerm Y] getNet]
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend enable_sinks [list $x $y $iterm]
+    }
+  }
+}
+foreach inst $enable_buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+foreach sink $enable_sinks {
+  [lindex $sink 2] disconnect
+}
+set level 0
+set points $enable_sinks
+set count 24
+set span 24000
+while {[llength $points] > 8 || $level == 0} {
+  set next {}
+  set index 0
+  foreach cluster [bisect $points $count [expr {$span * [$block getDbUnitsPerMicron] / 1000}] [expr {$level == 0}]] {
+    lappend next [enable_buffer scan_en_l${level}_$index \
+      [expr {$level == 0 ? "BUFx6f_ASAP7_75t_L" : "BUFx12f_ASAP7_75t_L"}] $cluster]
+    incr index
+  }
+  puts "Scan enable: level $level, [llength $points] loads in $index clusters"
+  set points $next
+  set count 8
+  set span [expr {$span * 4}]
+  incr level
+}
+foreach point $points {
+  [lindex $point 2] connect $enable_root
+}
+puts "Scan enable: [llength $enable_sinks] loads, [llength $enable_buffers] repair buffers replaced by a tree of $level levels"
