@@ -280,7 +280,7 @@ MH_SOURCE = build/multihost/src
 MH_PATCHES = eco/multihost/rtl.patch eco/multihost/bench.patch
 MH_MAKE = $(MAKE) VARIANT=$(MH_VARIANT) KW_DESIGN=$(MH_SOURCE)/flow.json FLOW_CONFIG=flow/multihost.mk \
 	SIGNOFF_CONFIG=signoff/kittiwake_multihost.toml ROUTED_TARGET=ROUTED_UTILIZATION=0.55
-.PHONY: multihost-source multihost multihost-check
+.PHONY: multihost-source multihost multihost-check multihost-views
 multihost-source:
 	rm -rf $(MH_SOURCE)
 	mkdir -p $(MH_SOURCE)
@@ -290,6 +290,10 @@ multihost-source:
 
 multihost: multihost-source
 	$(MH_MAKE) gds
+
+# The revision's hand-off views, in build/views/multihost
+multihost-views: multihost-source
+	$(MH_MAKE) views
 
 # The revision's function checks, as CI runs them for the base
 multihost-check: multihost-source

@@ -67,11 +67,13 @@ export HOLD_SLACK_MARGIN = 10
 # Repair after global route works at both corners with the flow SDC, whose scan enable
 # into the ring flops has its own bound.
 export POST_GLOBAL_ROUTE_TCL = flow/supply_connect.tcl
-# Hold is repaired after global route with 20 ps in hand, where the tree stage used 10. The
-# extraction took one scan hop 12.4 ps below its global-route estimate in run base-11 and
-# another 16.3 ps below it in run multihost-1 (hold -1.3 ps at a 15 ps margin).
+# Hold is repaired after global route with 15 ps in hand, where the tree stage used 10. The
+# extraction took one scan hop 12.4 ps below its global-route estimate in run base-11, and
+# one 16.3 ps below it in run multihost-1, a 71 um hop between two taps' trees. A 20 ps
+# margin took over 6,000 hold buffers at global route (run base-13, stopped), since the
+# tree stage leaves most scan hops between 10 and 20 ps.
 export PRE_GLOBAL_ROUTE_TCL = flow/route_margins.tcl
-export KW_ROUTE_HOLD_MARGIN = 20
+export KW_ROUTE_HOLD_MARGIN = 15
 export DETAILED_ROUTE_END_ITERATION = 40
 
 # FINISH
