@@ -271,6 +271,13 @@ doc/kittiwake_routed.png: $(SIGNOFF_RESULTS)/6_final.gds scripts/layout_image.tc
 		openroad -gui -no_splash scripts/layout_image.tcl
 	convert $(FLOW_BUILD)/routed.png -resize 1000x -colors 16 PNG8:$@
 
+# The revision's picture, from its own final database
+MH_RESULTS = $(FLOW_BUILD)/results/asap7/kittiwake/multihost
+doc/kittiwake_multihost_routed.png: $(MH_RESULTS)/6_final.gds scripts/layout_image.tcl
+	ODB=$(MH_RESULTS)/6_final.odb PNG=$(FLOW_BUILD)/multihost_routed.png WIRES=1 QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_splash scripts/layout_image.tcl
+	convert $(FLOW_BUILD)/multihost_routed.png -resize 1000x -colors 16 PNG8:$@
+
 # MULTI-HOST REVISION
 # The revision is the frozen base with the patches in eco/multihost applied to a copy of
 # its RTL, testbench and design file. It is built in a flow variant of its own with the
@@ -311,6 +318,9 @@ doc/kittiwake_grid.png: $(SIGNOFF_RESULTS)/6_final.gds scripts/layout_image.tcl
 # scripts on the final database: the base first, then the multi-host revision, whose pins
 # are held to the base's positions and order in doc/kittiwake_pins.csv.
 SIGNOFF_CONFIG ?= signoff/kittiwake.toml
+# More arguments for the sign-off command, such as --record after a change that moves the
+# figures, or --release.
+SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-one
 # Each revision's routed database is the one signed off. The ECO (make eco) has not yet
 # completed on the base, so it stays out of this target.
@@ -334,7 +344,7 @@ signoff-one: $(SIGNOFF_RESULTS)/6_final.gds
 	{ $(ORFS) FLOW_VARIANT=$(SIGNOFF_VARIANT) run RUN_SCRIPT=scripts/reserve_report.tcl CHECK_ODB=6_final.odb \
 		CHECK_SPEF=6_final.spef CHECK_SDC=constraints/func.sdc RUN_LOG_NAME_STEM=reserve_report && \
 		grep -q "RESERVE REPORT PASS" $(FLOW_BUILD)/logs/asap7/kittiwake/$(SIGNOFF_VARIANT)/reserve_report.log; } || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) --out $(SIGNOFF_BUILD)/$(SIGNOFF_VARIANT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) --out $(SIGNOFF_BUILD)/$(SIGNOFF_VARIANT) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS

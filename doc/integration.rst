@@ -192,7 +192,7 @@ share only. The drop in the chip grid above the M7 straps adds to it and must be
      -
      - 19.2
 
-At the workload (run base-12) the block draws 75.3 mW at 800 MHz, and its own static drop is 1.96% on VDD and 1.50%
+At the workload (run base-13) the block draws 75.2 mW at 800 MHz, and its own static drop is 1.96% on VDD and 1.50%
 on VSS, both at the level-5 register file, with ideal supplies on the M7 straps. The chip may therefore spend about 1%
 of each rail above the straps before the 3% of the specification is used up.
 
@@ -257,7 +257,7 @@ other routed folder. The openroad sessions run through the flow's ``run`` target
    * - abstract
      - ``kittiwake.lef``
      - ``write_abstract_lef -bloat_occupied_layers``
-     - VDD and VSS are the M7 straps (40 of each in run base-12). M1 to M7 are obstructed over the whole outline, so the chip
+     - VDD and VSS are the M7 straps (40 of each in runs base-13 and multihost-2). M1 to M7 are obstructed over the whole outline, so the chip
        routes over the block on M8 and M9 only and reaches the supply pins by vias from M8.
    * - constraints
      - ``kittiwake_func.sdc``, ``kittiwake_shift.sdc``
@@ -314,8 +314,9 @@ On the views of run base-11 the two models differ as they should:
      - 178.4 / 98.9
      - 56.9 / 89.2
 
-The views of run base-12 give ``core_clk``'s clock-tree path from 176.8 ps (minimum, rise) to 302.4 ps (maximum,
-fall) at the slow corner and from 122.5 ps to 204.1 ps at the fast corner.
+The views of run base-13 give ``core_clk``'s clock-tree path from 180.5 ps (minimum, rise) to 295.8 ps (maximum,
+fall) at the slow corner and from 125.5 ps to 200.9 ps at the fast corner, and ``ring_clk``'s from 76.8 ps to 91.5 ps
+and from 50.7 ps to 59.5 ps.
 
 Reading both mode files back onto the final database gave no error. In shift mode 4,626 endpoints are unconstrained,
 as with ``constraints/shift.sdc`` itself, because OpenSTA passes no clock edge through a clock gate whose test enable

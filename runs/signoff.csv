@@ -4,19 +4,19 @@ kittiwake,bench_lookups_per_cycle,1
 kittiwake,bench_redirect_latency_cycles,4
 kittiwake,bench_scan_bank_lookups_per_cycle,0.444
 kittiwake,bench_single_bank_lookups_per_cycle,0.472
-kittiwake,cell_area_um2,8184.8
+kittiwake,cell_area_um2,8344.28
 kittiwake,core_area_um2,38607.3
 kittiwake,die_area_um2,40826.9
 kittiwake,excepted_endpoints,472
 kittiwake,exceptions,8
-kittiwake,hold_slack_ns,0.004446
+kittiwake,hold_slack_ns,0.004985
 kittiwake,max_delays_ns,1.25
 kittiwake,period_ns,1.25
-kittiwake,power_mw,75.0869
-kittiwake,setup_slack_ns,0.167256
+kittiwake,power_mw,75.2071
+kittiwake,setup_slack_ns,0.157142
 kittiwake,synth_cells,52281
 kittiwake,timed_endpoints,43220
-kittiwake,wire_length_um,397921
+kittiwake,wire_length_um,402319
 kittiwake_multihost,bench_cycles,31237
 kittiwake_multihost,bench_lookups_per_cycle,1
 kittiwake_multihost,bench_redirect_latency_cycles,4

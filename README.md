@@ -18,30 +18,30 @@ The pin positions and order are written in `doc/kittiwake_pins.csv`, and `make p
 
 ## Targets and results
 
-Figures of the base (single-host stepping) name the run and commit that gave them. Runs base-11 and base-12 build the
-frozen RTL of commit f3f7bce; base-12 uses the flow of commit 1774ecb.
+Figures of the base (single-host stepping) name the run and commit that gave them. Runs base-11 to base-13 build the
+frozen RTL of commit f3f7bce; base-13 uses the flow of commit d65917e.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Lookups per cycle, mixed workload | at least 0.9 | 1.000 | signoff bench, run `workload`, commit 6183c9a |
 | Request to redirect | at most 4 cycles | 4 | signoff bench, all nine runs, commit 6183c9a |
 | Lookups per cycle into one bank | one per two cycles less forced slots | 0.472, and 0.444 through a scan | signoff bench, run `saturate`, commit 6183c9a |
-| Line / branch coverage | 90% / 90% | 98.8% / 97.9% | signoff coverage, run base-12 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 19 | signoff mutants, run base-12 |
-| Setup at SS 0.63 V 100 C, 1.25 ns, func and shift | slack at least 0 | +167.3 ps | signoff slack, run base-12 |
-| Hold at SS and FF, func and shift | slack at least 0 | +4.4 ps (FF) | signoff slack, run base-12 |
-| Setup reserve for the multi-host revision | 100 ps on the page-table loop and heap compare stages | 173.3 ps and 375.1 ps | `scripts/reserve_report.tcl`, run base-12 |
-| Standard cells | about 48,000 as placed (an estimate; the locked ceiling is 96,000) | 46,908 by sign-off's count, 57,625 placed with taps, hold and clock buffers | signoff size and placement, run base-12 |
-| Utilization (cells, taps, macros over core) | 51% from the scan netlist | 51.0% from the scan netlist, 52.6% routed without fill | run base-12, `scripts/check_floorplan.tcl` |
-| Outline | 4.5:1, height at least 84 um plus one row | core 416.88 x 92.61 um (4.50), die 421.20 x 96.93 um | fixed at RTL freeze; signoff goals, run base-12 |
-| SLVT share of cells | at most 28% | 8.9% of 57,625 cells | run base-12, `scripts/check_floorplan.tcl` |
-| Insertion delay / skew at port registers | under 300 ps / 62.5 ps | 285.1 ps / 35.8 ps at SS with the routed SPEF | run base-12, `scripts/clock_report.tcl` |
-| Clock slew | 60 ps at TT | 52.1 ps | signoff clocks, run base-12 |
-| Data slew and port buffers | the SDC's 320 ps; a buffer on every port | every port buffered; 60 SE pins of one scan-enable net at 502 ps (fails) | signoff electrical, run base-12 |
-| Static IR drop per rail | at most 3% | VDD 1.96%, VSS 1.50%, both at the level-5 register file | signoff ir, run base-12 |
-| Power at the workload | recorded | 75.3 mW at 800 MHz | signoff power, run base-12 |
-| Routing, antennas, DRC, LVS | clean | routing and LVS pass (LVS traces metal to the cells' pins, since the kit has no LVS deck); DRC passes on the windows it runs, with the rule classes that stock blocks break not judged; antennas not applicable, since the kit has no antenna rules | signoff, run base-12 |
-| Equivalence, RTL match, crossings, structure, gate simulation | pass | all pass | signoff, run base-12 |
+| Line / branch coverage | 90% / 90% | 98.8% / 97.9% | signoff coverage, run base-13 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 19 | signoff mutants, run base-13 |
+| Setup at SS 0.63 V 100 C, 1.25 ns, func and shift | slack at least 0 | +157.1 ps | signoff slack, run base-13 |
+| Hold at SS and FF, func and shift | slack at least 0 | +5.0 ps (FF) | signoff slack, run base-13 |
+| Setup reserve for the multi-host revision | 100 ps on the page-table loop and heap compare stages | 165.3 ps and 373.0 ps | `scripts/reserve_report.tcl`, run base-13 |
+| Standard cells | about 48,000 as placed (an estimate; the locked ceiling is 96,000) | 46,908 by sign-off's count, 57,670 placed with taps, hold and clock buffers | signoff size and placement, run base-13 |
+| Utilization (cells, taps, macros over core) | 51% from the scan netlist | 51.0% from the scan netlist, 52.7% routed without fill | run base-13, `scripts/check_floorplan.tcl` |
+| Outline | 4.5:1, height at least 84 um plus one row | core 416.88 x 92.61 um (4.50), die 421.20 x 96.93 um | fixed at RTL freeze; signoff goals, run base-13 |
+| SLVT share of cells | at most 28% | 8.8% of 57,670 cells | run base-13, `scripts/check_floorplan.tcl` |
+| Insertion delay / skew at port registers | under 300 ps / 62.5 ps | 283.8 ps / 36.3 ps at SS with the routed SPEF | run base-13, `scripts/clock_report.tcl` |
+| Clock slew | 60 ps at TT | 27.4 ps | signoff clocks, run base-13 |
+| Data slew and port buffers | the SDC's 320 ps; a buffer on every port | every port buffered; worst pin 294.8 ps at SS | signoff electrical, run base-13 |
+| Static IR drop per rail | at most 3% | VDD 1.96%, VSS 1.50%, both at the level-5 register file | signoff ir, run base-13 |
+| Power at the workload | recorded | 75.2 mW at 800 MHz | signoff power, run base-13 |
+| Routing, antennas, DRC, LVS | clean | routing and LVS pass (LVS traces metal to the cells' pins, since the kit has no LVS deck); DRC passes on the windows it runs, with the rule classes that stock blocks break not judged; antennas not applicable, since the kit has no antenna rules | signoff, run base-13 |
+| Equivalence, RTL match, crossings, structure, gate simulation | pass | all pass | signoff, run base-13 |
 
 Run records are in `runs/` (`runs.csv`, and a note for each run that decided something). `runs/signoff.csv` holds the
 figures that the sign-off command's record check compares against.
