@@ -32,5 +32,5 @@ heap compare stages 373.0 ps). The whole ``signoff run`` gave::
     SIGNOFF PASS kittiwake: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Its ``record`` check passed all 20 figures against those that base-13 recorded: setup +157.1 ps, hold +5.0 ps, power
-75.2 mW, wire length 402,320 um, cell area 8,344.3 um2. The database is the same as base-13's in every figure that
+75.2 mW, wire length 402,319 um, cell area 8,344.3 um2. The database is the same as base-13's in every figure that
 the two runs report, so the build repeats exactly at 8 threads.

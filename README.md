@@ -18,8 +18,9 @@ The pin positions and order are written in `doc/kittiwake_pins.csv`, and `make p
 
 ## Targets and results
 
-Figures of the base (single-host stepping) name the run and commit that gave them. Runs base-11 to base-13 build the
-frozen RTL of commit f3f7bce; base-13 uses the flow of commit d65917e.
+Figures of the base (single-host stepping) name the run and commit that gave them. Runs base-11 to base-14 build the
+frozen RTL of commit f3f7bce; base-13 and base-14 use the flow of commit d65917e, and base-14, rebuilt from an empty
+build folder, gave again every figure below that names base-13 (runs/base_14.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -48,18 +49,21 @@ figures that the sign-off command's record check compares against.
 
 ## Status
 
-The base is **not signed off**. The whole `signoff run` on run base-12 passes every check but electrical: one
-scan-enable net whose extracted wire gives its far loads 502 ps. `flow/eco.tcl` inserts 11 buffers for it on the
-routed database, but its detailed routing had not converged when it was stopped (run base-12-eco), so `make signoff`
-signs off the routed database of each revision. `signoff/pending` lists what is open, each with its figure and run.
+The base is **signed off**: `make signoff-one` (the base's half of `make signoff`) on the database that run base-14
+rebuilt from an empty build folder gave `SIGNOFF PASS kittiwake: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`, and the project's own scripts passed on it (runs/base_14.rst). Its figures equal those of run base-13
+(runs/base_13.rst), which closed the last open class, data slew, by rebuilding the scan enable by location. The
+routed database is the one signed off; `flow/eco.tcl` is not needed and stays out of `make signoff`.
 
-Closed in this pass, each in the script that builds the database (runs/base_12.rst):
+Closed class by class, each in the script that builds the database (runs/base_12.rst, runs/base_13.rst):
 - IR drop, by M7 straps over the register-file column and denser M5 on the register files.
-- Clock slew, by a clock buffer of each macro's own, built in the clock-tree scripts.
+- Clock slew, by a clock buffer of each macro's own, built in the clock-tree scripts, and by keeping clock buffers on
+  their loads' side of a macro.
 - Port-register skew, by keeping port registers on the centre taps.
 - Hold, by a larger margin after global route, and the unbuffered `scan_out`, in the scan stitch script.
+- Data slew, by a scan-enable tree built by location after global placement.
 
-Still open or listed:
+Still listed:
 - Mutant survivors that no port shows within the bench's limits: kw_epoch `ready_before` (an epoch step one cycle
   earlier, at a cycle the specification leaves free), the line-cache queue reservation (`obs_ready` low two cycles
   longer after 13 write hits, which the interface allows) and bit 18 of the ERRORS counter (262,144 errored
@@ -67,7 +71,9 @@ Still open or listed:
   rtl check as retimed, so the floorplan's per-bank input registers are one register in the layout.
 - Review row S-13 is covered for HOT_THRESHOLD during a scan (run `hotlist`); MIGRATE_THRESHOLD and DENSE_THRESHOLD
   written during a drain have no run yet.
-- The multi-host revision (below).
+- `make signoff` as one command from an empty build folder has not been timed on this machine: run base-14 ran the
+  same rules in two commands (`make gds`, then `make signoff-one`) so that the revision's detailed routing could wait
+  for the base's, since two at once need more memory than the machine has.
 
 ## Multi-host revision
 
