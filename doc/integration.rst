@@ -257,7 +257,7 @@ other routed folder. The openroad sessions run through the flow's ``run`` target
    * - abstract
      - ``kittiwake.lef``
      - ``write_abstract_lef -bloat_occupied_layers``
-     - VDD and VSS are the M7 straps (40 of each in runs base-13 and multihost-2). M1 to M7 are obstructed over the whole outline, so the chip
+     - VDD and VSS are the M7 straps (40 of each in run base-13's views; the revision's grid comes from the same scripts). M1 to M7 are obstructed over the whole outline, so the chip
        routes over the block on M8 and M9 only and reaches the supply pins by vias from M8.
    * - constraints
      - ``kittiwake_func.sdc``, ``kittiwake_shift.sdc``
