@@ -16,3 +16,4 @@ base-12-eco,2026-12-21,commit 1924a3a,ECO detailed route (stopped twice),not tim
 multihost-1,2026-12-21,patches of commit 1924a3a on RTL f3f7bce; flow of commit 1774ecb,6 final and GDS; whole sign-off run,91.6,0,-1.3,0,0,38607,55.2,64639,multi-host revision in the base outline and pins: 59243 cells at synthesis and 53458 by sign-off count; 2872 + 2561 hold buffers; DRT clean in 7 passes; frozen pins and outline pass against base-12; IR 1.96% / 1.50%; open: hold -1.3 ps (one scan hop); clock slew 84.4 ps on 11 heap stage-5 pins and insertion 341.7 ps; 50 SE slews; crossings (alias now listed); mutants 25/30 before two new checks
 base-13,2026-12-21,RTL f3f7bce; flow d65917e,6 final and GDS; whole sign-off run,157.1,0,5.0,0,0,38607,52.7,57670,scan enable rebuilt by location (10149 loads in 577 clusters; worst SE slew 63 ps estimated); 24 clock buffers moved to their loads' side of a macro and 18 added; 2699 + 2232 hold buffers; GRT no overflow; DRT clean in 7 passes (68 min); sign-off: every check passes once the electrical row left pending; release run not completed before the machine was replaced
 base-14,2026-12-21,RTL f3f7bce; flow d65917e,6 final and GDS; whole sign-off run,157.1,0,5.0,0,0,38607,52.7,57670,base-13's inputs rebuilt from an empty build folder on a new machine by make gds and make signoff-one; same hold buffers (2699 + 2232); GRT 14.62% no overflow; DRT clean in 7 passes (118 min on this machine); own scripts pass; SIGNOFF PASS with all 20 recorded figures equal to base-13's
+multihost-2,2026-12-21,patches of commit 1924a3a on RTL f3f7bce; flow d65917e,6 final and GDS; whole sign-off run and release run,50.7,0,7.8,0,0,38607,55.4,64947,revision from an empty build folder beside base-14: scan enable by location (11064 loads); 24 clock buffers moved and 20 added; 2892 + 2355 hold buffers; GRT 16.47% no overflow; DRT clean in 7 passes (159 min); all sign-off checks pass (make signoff-one failed only on three stale pending rows); frozen pins and outline pass against base-14; clock slew 26.5 ps; worst data slew 319.9 ps; own insertion 309.3 ps on 91 heap registers misses 300 ps
