@@ -53,7 +53,11 @@ against 62.5 ps.
 ``make signoff-one`` for the revision (with ``--record``, build/signoff/multihost) started while ``signoff/pending``
 still held the rows for slack, clocks and electrical from multihost-1. Those checks then failed only on the stale rows
 (one item each; every measured item passed), and the rows were removed. ``signoff run --release`` (build/signoff/
-multihost_release) started after the removal and judged the same database; it had not finished when this record was written (see the README, Release 1.0).
+multihost_release) started after the removal and judged the same database::
+
+    SIGNOFF PASS kittiwake_multihost: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its record check passed all 20 figures against those that the first run recorded.
 
 ==========================================  =============================  ==============================
 Figure (slow corner unless named)           multihost-1                    multihost-2

@@ -120,8 +120,10 @@ Release 1.0 is the commit that holds this section. What it signs off:
   pass. Nothing is open.
 - The multi-host revision (run multihost-2): every check of the sign-off command passes on its database
   (build/signoff/multihost, with three stale pending rows that failed only as rows; see runs/multihost_2.rst).
-  The `--release` run on the revision had not finished when this section was written. Not signed off by the project's own scripts: core_clk insertion 309.3 ps against the 300 ps target, a miss
-  that the requirements let stand, since they set no insertion bound; the chip balances to the views' clock-tree path.
+  `signoff run signoff/kittiwake_multihost.toml -D variant=multihost --release`, started after those rows were
+  removed, on the same database: `SIGNOFF PASS kittiwake_multihost: 30 passed; not applicable: antenna, rebuilt,
+  levels, faults`, release bars applied, with the record check passing all 20 figures. Missed by the project's own
+  scripts: core_clk insertion 309.3 ps against the 300 ps target, a miss that the requirements let stand, since they set no insertion bound; the chip balances to the views' clock-tree path.
 
 Not part of the release: the revision's hand-off views were not built from multihost-2's database (`make
 multihost-views` is committed and was not run on it); the mutant survivors and the bench's known gaps listed above.
