@@ -74,5 +74,85 @@ $(VIEWS_OUT)/README: $(VIEWS_ROUTED)
 	@mkdir -p $(@D)
 	echo "Hand-off views of kittiwake, written from $(VIEWS_RESULTS)." > $@
 	echo "kittiwake_slow.spef and kittiwake_fast.spef are the same file, because both corners share one extraction (6_final.spef)." >> $@
-	echo "The Liberty models include the block's OCV derates (5%, and 10% on the typical-only SRAM and register-file views)." >> $@
+	echo "The Liberty models carry no OCV derate, because write_timing_model sets the derates aside, and their clock-to-output arcs give the latest arrival only." >> $@
+	echo "views_check.rpt, written by make views-check, compares them with the block's own timing." >> $@
 	echo "The integration notes describe each view in their section Hand-off views." >> $@
+
+# READ-BACK CHECK
+# The views are read back as the chip team reads them: the abstract and each model in
+# a small top, each mode's SDC and each corner's SPEF against the netlist, the pins
+# against doc/kittiwake_pins.csv, and the slow model's port timing against the block's
+# own. It reads the views folder as make views left it and builds nothing. Every step
+# runs even when an earlier one failed, and views_check.rpt in the views folder gives
+# the outcome.
+VIEWS_CHECK = $(VIEWS_WORK)/check
+VIEWS_CHECK_RUN = $(VIEWS_ORFS) run RUN_SCRIPT=scripts/views_check.tcl VIEWS_CHECK_DIR=$(abspath $(VIEWS_CHECK))
+PIN_REFERENCE = $(abspath doc/kittiwake_pins.csv)
+.PHONY: views-check multihost-views-check test-views-check
+views-check:
+	rm -rf $(VIEWS_CHECK) $(VIEWS_OUT)/views_check.rpt
+	@mkdir -p $(VIEWS_CHECK)
+	-$(VIEWS_CHECK_RUN) VIEWS_CHECK_STEP=pins CORNERS=slow PIN_REFERENCE=$(PIN_REFERENCE) RUN_LOG_NAME_STEM=check_pins
+	-$(VIEWS_CHECK_RUN) VIEWS_CHECK_STEP=top CORNERS=slow RUN_LOG_NAME_STEM=check_top_slow
+	-$(VIEWS_CHECK_RUN) VIEWS_CHECK_STEP=top CORNERS=fast RUN_LOG_NAME_STEM=check_top_fast
+	-$(VIEWS_CHECK_RUN) VIEWS_CHECK_STEP=func CORNERS=slow RUN_LOG_NAME_STEM=check_func
+	-$(VIEWS_CHECK_RUN) VIEWS_CHECK_STEP=shift CORNERS=slow RUN_LOG_NAME_STEM=check_shift
+	-$(VIEWS_CHECK_RUN) VIEWS_CHECK_STEP=spef CORNERS=slow RUN_LOG_NAME_STEM=check_spef_slow
+	-$(VIEWS_CHECK_RUN) VIEWS_CHECK_STEP=spef CORNERS=fast RUN_LOG_NAME_STEM=check_spef_fast
+	-$(VIEWS_CHECK_RUN) VIEWS_CHECK_STEP=ports CORNERS=slow RUN_LOG_NAME_STEM=check_ports
+	VIEWS_DIR=$(VIEWS_OUT) VIEWS_CHECK_DIR=$(VIEWS_CHECK) VIEWS_RESULTS=$(VIEWS_RESULTS) \
+		VIEWS_LOGS=$(VIEWS_WORK)/logs/asap7/kittiwake/views \
+		ODB_SHA=$$(sha256sum $(VIEWS_RESULTS)/6_final.odb | cut -c1-12) \
+		openroad -no_splash -exit scripts/views_check_report.tcl > $(VIEWS_CHECK)/report.log
+	cat $(VIEWS_OUT)/views_check.rpt
+	grep -q "^VIEWS CHECK PASS" $(VIEWS_OUT)/views_check.rpt
+
+multihost-views-check:
+	$(MH_MAKE) views-check
+
+# The check must reject a LEF with obs_tag[3] moved, a model without cpl_error, a
+# functional SDC without ring_clk that names a missing register, a SPEF with one net
+# removed and another renamed, and a model whose rdr_valid arc is 100 ps early. Each
+# case runs only the steps that read its view.
+VIEWS_TESTS = build/views_tests
+VIEWS_TEST_RUN = $(VIEWS_ORFS) WORK_HOME=$(VIEWS_TESTS)/work run RUN_SCRIPT=scripts/views_check.tcl
+test-views-check:
+	rm -rf $(VIEWS_TESTS)/cases
+	@mkdir -p $(VIEWS_TESTS)/cases
+	VIEW=$(VIEWS_OUT)/kittiwake.lef BAD_VIEW=$(VIEWS_TESTS)/cases/pin_moved.lef \
+		openroad -no_splash -exit tests/cases/views_pin_moved.tcl
+	$(VIEWS_TEST_RUN) VIEWS_CHECK_STEP=pins CORNERS=slow PIN_REFERENCE=$(PIN_REFERENCE) \
+		VIEW_LEF=$(abspath $(VIEWS_TESTS)/cases/pin_moved.lef) VIEWS_CHECK_DIR=$(abspath $(VIEWS_TESTS)/cases/pin_moved) \
+		RUN_LOG_NAME_STEM=pin_moved
+	grep "FAIL pin obs_tag\[3\] x 219.296 in the LEF, 218.796 in the pin order file" $(VIEWS_TESTS)/cases/pin_moved/pins.txt
+
+	VIEW=$(VIEWS_OUT)/kittiwake_slow.lib BAD_VIEW=$(VIEWS_TESTS)/cases/pin_dropped.lib \
+		openroad -no_splash -exit tests/cases/views_pin_dropped.tcl
+	$(VIEWS_TEST_RUN) VIEWS_CHECK_STEP=top CORNERS=slow VIEW_LIB=$(abspath $(VIEWS_TESTS)/cases/pin_dropped.lib) \
+		VIEWS_CHECK_DIR=$(abspath $(VIEWS_TESTS)/cases/pin_dropped) RUN_LOG_NAME_STEM=pin_dropped
+	grep "FAIL LEF pin cpl_error is not in pin_dropped.lib" $(VIEWS_TESTS)/cases/pin_dropped/top_slow.txt
+	grep "FAIL model pin_dropped.lib: .*kittiwake pin cpl_error missing from LEF macro" $(VIEWS_TESTS)/cases/pin_dropped/top_slow.txt
+	grep "FAIL top: 1 unresolved pins (u_kittiwake/cpl_error)" $(VIEWS_TESTS)/cases/pin_dropped/top_slow.txt
+
+	VIEW=$(VIEWS_OUT)/kittiwake_func.sdc BAD_VIEW=$(VIEWS_TESTS)/cases/clock_missing.sdc \
+		openroad -no_splash -exit tests/cases/views_clock_missing.tcl
+	$(VIEWS_TEST_RUN) VIEWS_CHECK_STEP=func CORNERS=slow VIEW_SDC=$(abspath $(VIEWS_TESTS)/cases/clock_missing.sdc) \
+		VIEWS_CHECK_DIR=$(abspath $(VIEWS_TESTS)/cases/clock_missing) RUN_LOG_NAME_STEM=clock_missing
+	grep "FAIL clock_missing.sdc: .*u_migrate.retired_count_reg/D' not found" $(VIEWS_TESTS)/cases/clock_missing/func.txt
+	grep "FAIL clock_missing.sdc: 'get_clocks ring_clk' matches nothing" $(VIEWS_TESTS)/cases/clock_missing/func.txt
+	grep "FAIL clock_missing.sdc: not defined: .*ring_clk" $(VIEWS_TESTS)/cases/clock_missing/func.txt
+
+	VIEW=$(VIEWS_OUT)/kittiwake_slow.spef BAD_VIEW=$(VIEWS_TESTS)/cases/net_removed.spef \
+		openroad -no_splash -exit tests/cases/views_net_removed.tcl
+	$(VIEWS_TEST_RUN) VIEWS_CHECK_STEP=spef CORNERS=slow VIEW_SPEF=$(abspath $(VIEWS_TESTS)/cases/net_removed.spef) \
+		VIEWS_CHECK_DIR=$(abspath $(VIEWS_TESTS)/cases/net_removed) RUN_LOG_NAME_STEM=net_removed
+	grep "FAIL net_removed.spef: .*kw_no_such_net.* not found" $(VIEWS_TESTS)/cases/net_removed/spef_slow.txt
+	grep "FAIL net_removed.spef: 2 nets with a load not annotated" $(VIEWS_TESTS)/cases/net_removed/spef_slow.txt
+
+	VIEW=$(VIEWS_OUT)/kittiwake_slow.lib BAD_VIEW=$(VIEWS_TESTS)/cases/model_early.lib \
+		openroad -no_splash -exit tests/cases/views_model_early.tcl
+	$(VIEWS_TEST_RUN) VIEWS_CHECK_STEP=top CORNERS=slow VIEW_LIB=$(abspath $(VIEWS_TESTS)/cases/model_early.lib) \
+		VIEWS_CHECK_DIR=$(abspath $(VIEWS_TESTS)/cases/model_early) RUN_LOG_NAME_STEM=model_early_top
+	$(VIEWS_TEST_RUN) VIEWS_CHECK_STEP=ports CORNERS=slow \
+		VIEWS_CHECK_DIR=$(abspath $(VIEWS_TESTS)/cases/model_early) RUN_LOG_NAME_STEM=model_early_ports
+	grep "FAIL redirect output, latest: .*, most +1[0-9][0-9].[0-9] ps at rdr_valid" $(VIEWS_TESTS)/cases/model_early/ports.txt

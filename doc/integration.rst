@@ -231,8 +231,9 @@ Hand-off views
 Every view is written from one routed results folder, from its final database (``6_final.odb``) and the extraction
 that the flow made of it, so the views of a revision always agree with each other. ``make views`` builds them from the
 folder that is signed off (``SIGNOFF_VARIANT``) into ``build/views/<variant>/``, and ``VIEWS_RESULTS`` points it at any
-other routed folder. The openroad sessions run through the flow's ``run`` target with the project's
-``scripts/views.tcl``, each in a work folder of its own under the views folder.
+other routed folder. ``make multihost-views`` builds the revision's views into ``build/views/multihost/``. The openroad
+sessions run through the flow's ``run`` target with the project's ``scripts/views.tcl``, each in a work folder of its
+own under the views folder.
 
 .. list-table::
    :header-rows: 1
@@ -257,8 +258,8 @@ other routed folder. The openroad sessions run through the flow's ``run`` target
    * - abstract
      - ``kittiwake.lef``
      - ``write_abstract_lef -bloat_occupied_layers``
-     - VDD and VSS are the M7 straps (40 of each in run base-13's views; the revision's grid comes from the same scripts). M1 to M7 are obstructed over the whole outline, so the chip
-       routes over the block on M8 and M9 only and reaches the supply pins by vias from M8.
+     - VDD and VSS are the M7 straps, 40 of each in both revisions. M1 to M7 are obstructed over the whole outline, so
+       the chip routes over the block on M8 and M9 only and reaches the supply pins by vias from M8.
    * - constraints
      - ``kittiwake_func.sdc``, ``kittiwake_shift.sdc``
      - ``constraints/func.sdc`` and ``constraints/shift.sdc`` sourced on the final database with its SPEF at both
@@ -268,9 +269,10 @@ other routed folder. The openroad sessions run through the flow's ``run`` target
    * - timing model
      - ``kittiwake_slow.lib``, ``kittiwake_fast.lib``
      - ``write_timing_model`` in functional mode, one openroad session a corner, with only that corner's Liberty and
-       the SPEF loaded
+       the SPEF loaded, then VDD and VSS rewritten as pg_pins
      - Slow is the kit's WC set (SS, 0.63 V, 100 C) and fast its BC set (FF, 0.77 V, 0 C). The SRAM and register-file
-       views are typical only at both corners, so every arc that passes a macro is an estimate.
+       views are typical only at both corners, so every arc that passes a macro is an estimate. See Timing models
+       below for what the models leave out.
    * - parasitics
      - ``kittiwake_slow.spef``, ``kittiwake_fast.spef``
      - copies of the flow's ``6_final.spef``
@@ -290,34 +292,154 @@ The models are written one corner at a time, because with both corners loaded th
 clock-to-output and would hide hold misses at the top. Their SDC is a run-time copy of the functional mode without
 ``set_driving_cell``, since ``write_timing_model`` adds the clock port's driver to every arc. The source latency is set
 to zero, so the ``min_clock_tree_path`` and ``max_clock_tree_path`` values of ``core_clk`` and ``ring_clk`` are the
-block's own insertion delay, and the top must balance its clock against them.
+block's own insertion delay, and the top must balance its clock against them. ``write_timing_model`` lists the supply
+ports as signal inputs, so ``scripts/views.tcl`` turns them into pg_pins at the corner's nominal voltage. The top then
+has no VDD or VSS signal pin to connect.
 
-Note that the models include the block's own derates (5% on cells and nets, 10% on the macros). The top must not
-derate the ``kittiwake`` cell again. Shift mode has no model, so the top times shift with the netlist, the SPEF and
-``kittiwake_shift.sdc``.
-
-On the views of run base-11 the two models differ as they should:
-
-.. list-table::
+.. list-table:: Clock-tree path of the models, min to max over rise and fall (ps)
    :header-rows: 1
 
-   * - Arc (5.76 fF load)
-     - Slow (ps)
-     - Fast (ps)
-   * - ``core_clk`` to ``rdr_valid``, rise / fall
-     - 556.1 / 570.7
-     - 337.3 / 337.8
-   * - ``core_clk`` insertion, min / max
-     - 159.2 / 303.4
-     - 112.8 / 211.5
-   * - ``obs_valid`` setup / hold, rise
-     - 178.4 / 98.9
-     - 56.9 / 89.2
+   * - Clock
+     - Corner
+     - Base, run base-14
+     - Revision, run multihost-2
+   * - ``core_clk``
+     - slow
+     - 180.5 to 295.8
+     - 189.1 to 319.0
+   * - ``core_clk``
+     - fast
+     - 125.5 to 200.9
+     - 130.9 to 210.6
+   * - ``ring_clk``
+     - slow
+     - 76.8 to 91.5
+     - 76.0 to 99.3
+   * - ``ring_clk``
+     - fast
+     - 50.7 to 59.5
+     - 50.1 to 66.1
 
-The views of run base-13 give ``core_clk``'s clock-tree path from 180.5 ps (minimum, rise) to 295.8 ps (maximum,
-fall) at the slow corner and from 125.5 ps to 200.9 ps at the fast corner, and ``ring_clk``'s from 76.8 ps to 91.5 ps
-and from 50.7 ps to 59.5 ps.
+The models are optimistic, and the read-back below measures by how much. We found three causes.
 
-Reading both mode files back onto the final database gave no error. In shift mode 4,626 endpoints are unconstrained,
-as with ``constraints/shift.sdc`` itself, because OpenSTA passes no clock edge through a clock gate whose test enable
-is held at 1. The sign-off command times those registers.
+* ``write_timing_model`` sets the SDC's derates aside while it measures, so no arc carries the block's 5% OCV or the
+  10% on the macros. Setup, hold and the latest clock-to-output are 7 to 46 ps optimistic at the worst port of each
+  interface.
+* A clock-to-output arc holds the latest arrival only, and the top uses it for hold as well. The earliest arrival at
+  an output in the block is up to 269 ps sooner (``rdr_valid`` in run base-14), because its quickest path is much
+  shorter than its slowest.
+* The resets are bounded by ``set_max_delay -ignore_clock_latency``. The model turns that bound into a setup arc
+  measured from the clock pin, which takes the block's insertion delay off, and the top's bound then ignores the
+  latency again. ``core_rst_n`` gains 263 ps.
+
+When we timed the block without its derates against the same slow model (run base-14), setup and hold at the inputs
+agreed within 3 ps except at ``scan_in[7]`` (12 ps), and the model's latest clock-to-output was up to 11 ps late. The
+derate therefore accounts for the first cause. A flat derate on the ``kittiwake`` cell at the top can't stand in for
+it, since a setup or hold arc of the model is the difference of a data delay and a clock latency. Until the models
+carry the derate and a separate early arc, the chip must sign off with the block timed flat from ``kittiwake.v``,
+the SPEF and the mode's SDC. The models serve floorplanning and early budgets only.
+
+Shift mode has no model, so the top times shift with the netlist, the SPEF and ``kittiwake_shift.sdc``. In shift mode
+OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so the registers behind the gates
+are untimed there. The sign-off command times them.
+
+Read-back
+~~~~~~~~~
+
+``make views-check`` reads the views folder as ``make views`` left it and writes ``views_check.rpt`` into it.
+``make multihost-views-check`` does the same for the revision, so after a rebuild of either revision
+``make multihost-views multihost-views-check`` gives its new figures. The check builds nothing else. It reads the
+views as the chip team will.
+
+* The abstract and each model are linked in a small top with one ``kittiwake`` instance, with the platform's tech,
+  cell and macro LEFs, one session a corner. Every pin must resolve, the LEF and the Liberty must hold the same pins
+  with the same directions and the same supply pins, each clock must have both clock-tree paths, and a path from
+  ``core_clk`` through ``rdr_valid`` and one into ``obs_valid`` must be timed.
+* The LEF pins must match ``doc/kittiwake_pins.csv`` in name, direction, edge, layer, position and order.
+* Each mode's SDC is read against ``kittiwake.v`` with the cell and macro Liberty. Every query must match, no
+  "not found" warning may appear, both clocks must be defined on their ports, and every other port must have a delay.
+* Each corner's SPEF is read against ``kittiwake.v``. Every name must match a net or pin, and every net with a load
+  must be annotated. Drivers on nets without a load, or on no net, are only counted.
+* The slow model's port timing at the top is compared with the block's own, interface by interface. Both sides use
+  the functional SDC's clocks, uncertainty, drivers, loads and exceptions, with every port delay set to zero from its
+  own clock, and the block keeps its derates and its SPEF. A port fails when the model gives it more than 5 ps of
+  slack that the block does not have. Without the derates most ports agreed within 3 ps, so the limit leaves room
+  for the model's scalar checks and load tables only.
+
+.. list-table:: Read-back results
+   :header-rows: 1
+
+   * - Check
+     - Base, run base-14 (``6_final.odb`` 9c3cbaa3fb7a)
+     - Revision, run multihost-2 (``6_final.odb`` 98859ecc683e)
+   * - Pins against ``doc/kittiwake_pins.csv``
+     - pass, 266 pins
+     - pass, 266 pins
+   * - LEF and Liberty in a top, slow and fast
+     - pass, 266 signal pins and VDD, VSS
+     - pass, 266 signal pins and VDD, VSS
+   * - Functional and shift SDC on ``kittiwake.v``
+     - pass, 830 commands each
+     - pass, 830 commands each
+   * - SPEF on ``kittiwake.v``, both corners
+     - pass, 58,095 nets, drivers not annotated: 111 without a load and 898 on no net
+     - pass, 65,301 nets, drivers not annotated: 81 without a load and 969 on no net
+   * - Slow model against the block
+     - fail on every interface
+     - fail on every interface
+
+The drivers on no net are exactly the clock tree's dummy loads (``clkload`` cells, 898 and 969), whose outputs are
+left open. Unused macro outputs are among the drivers without a load.
+
+.. list-table:: Slow model minus block, in slack at the worst port (ps, base-14 / multihost-2, positive is optimism)
+   :header-rows: 1
+
+   * - Interface
+     - Input setup
+     - Input hold
+     - Output, latest
+     - Output, earliest
+   * - observation (``obs_*``)
+     - +30.5 / +37.3
+     - +23.3 / +23.7
+     - +20.9 / +25.0
+     - +174.6 / +238.5
+   * - redirect (``rdr_*``)
+     -
+     -
+     - +24.9 / +17.2
+     - +268.8 / +100.7
+   * - command (``cmd_*``)
+     - +34.4 / +31.6
+     - +19.9 / +22.4
+     - +23.5 / +27.7
+     - +149.0 / +155.0
+   * - completion (``cpl_*``)
+     - +18.0 / +21.4
+     - +19.6 / +21.5
+     - +26.3 / +26.1
+     - +235.7 / +223.1
+   * - ring in (``ring_in_*``)
+     - +20.6 / +23.3
+     - +11.3 / +12.2
+     - +11.0 / +10.1
+     - +123.5 / +98.5
+   * - ring out (``ring_out_*``)
+     - +38.9 / +45.7
+     - +9.4 / +9.9
+     - +7.0 / +7.3
+     - +71.6 / +72.2
+   * - scan (``scan_*``)
+     - +31.4 / +33.0
+     - +23.4 / +22.8
+     - +25.5 / +27.2
+     - +65.2 / +69.1
+   * - resets (``*_rst_n``)
+     - +263.1 / +263.5
+     - not timed
+     -
+     -
+
+The check compares the slow model only. The fast model is linked and its pins and clock-tree paths are checked, but
+its port timing is not compared with the block. The GDS, ``kittiwake_pg.v`` and the scan-chain file are not read
+back.

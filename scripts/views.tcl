@@ -48,4 +48,31 @@ if {[llength $::env(CORNERS)] != 1 || $step ne $::env(CORNERS)} {
 source $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$step -cell_name $design $out/${design}_$step.lib
+set model $out/${design}_$step.lib
+write_timing_model -library_name ${design}_$step -cell_name $design $model
+
+# SUPPLY PINS
+# write_timing_model lists the supply ports as signal inputs, which a top would have
+# to connect. They become pg_pins at the corner's nominal voltage, as in the abstract.
+set handle [open $model]
+set text [read $handle]
+close $handle
+if {![regexp {nom_voltage\s*:\s*([0-9.]+)\s*;\n} $text -> voltage]} {
+  utl::error FLW 952 "$model has no nom_voltage"
+}
+set voltage_maps ""
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set type [$bterm getSigType]
+  if {$type ni {POWER GROUND}} continue
+  set name [$bterm getName]
+  append voltage_maps "  voltage_map ($name, [expr {$type eq "POWER" ? $voltage : 0.0}]);\n"
+  set pg_type [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}]
+  set pin_group "pin\\(\"$name\"\\) \\{\[^{}\]*\\}"
+  if {![regsub $pin_group $text "pg_pin(\"$name\") {\n      voltage_name : $name;\n      pg_type : $pg_type;\n    }" text]} {
+    utl::error FLW 953 "$model has no pin $name to turn into a pg_pin"
+  }
+}
+regsub {nom_voltage\s*:\s*[0-9.]+\s*;\n} $text "&$voltage_maps" text
+set handle [open $model w]
+puts -nonewline $handle $text
+close $handle
