@@ -246,7 +246,7 @@ test-clock-report: $(RESULTS)/4_cts.odb
 	grep "FAIL core_clk slow port skew" $(FLOW_BUILD)/logs/asap7/kittiwake/$(VARIANT)/clock_report_skewed.log
 	grep "CLOCK REPORT FAIL" $(FLOW_BUILD)/logs/asap7/kittiwake/$(VARIANT)/clock_report_skewed.log
 
-# Setup slack that the base keeps on the page-table loop and the heap compare stages
+# Setup slack on the page-table and heap logic that the revision widens, against RESERVE_PS
 RESERVE_ODB ?= 4_cts.odb
 reserve-report: $(RESULTS)/4_cts.odb
 	$(ORFS) run RUN_SCRIPT=scripts/reserve_report.tcl CHECK_ODB=$(RESERVE_ODB) \
@@ -257,7 +257,8 @@ reserve-report: $(RESULTS)/4_cts.odb
 test-reserve-report: $(RESULTS)/4_cts.odb
 	$(ORFS) run RUN_SCRIPT=scripts/reserve_report.tcl CHECK_ODB=$(RESERVE_ODB) \
 		CHECK_SDC=tests/cases/reserve_tight.sdc RUN_LOG_NAME_STEM=reserve_report_tight
-	grep "FAIL page-table loop" $(FLOW_BUILD)/logs/asap7/kittiwake/$(VARIANT)/reserve_report_tight.log
+	grep "FAIL page-table write-back" $(FLOW_BUILD)/logs/asap7/kittiwake/$(VARIANT)/reserve_report_tight.log
+	grep "FAIL page-table bypass to candidate" $(FLOW_BUILD)/logs/asap7/kittiwake/$(VARIANT)/reserve_report_tight.log
 	grep "RESERVE REPORT FAIL" $(FLOW_BUILD)/logs/asap7/kittiwake/$(VARIANT)/reserve_report_tight.log
 
 # Cells are drawn only at full size, so the picture is taken large and then reduced.
@@ -286,7 +287,7 @@ MH_VARIANT = multihost
 MH_SOURCE = build/multihost/src
 MH_PATCHES = eco/multihost/rtl.patch eco/multihost/bench.patch
 MH_MAKE = $(MAKE) VARIANT=$(MH_VARIANT) KW_DESIGN=$(MH_SOURCE)/flow.json FLOW_CONFIG=flow/multihost.mk \
-	SIGNOFF_CONFIG=signoff/kittiwake_multihost.toml ROUTED_TARGET=ROUTED_UTILIZATION=0.55
+	SIGNOFF_CONFIG=signoff/kittiwake_multihost.toml ROUTED_TARGET=ROUTED_UTILIZATION=0.55 RESERVE_PS=0
 .PHONY: multihost-source multihost multihost-check multihost-views
 multihost-source:
 	rm -rf $(MH_SOURCE)
