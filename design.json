@@ -65,7 +65,8 @@
       "+test=drain",
       "+test=linecache",
       "+test=saturate",
-      "+test=epoch"
+      "+test=epoch",
+      "+test=drain_thresholds"
     ]
   },
   "spec": "doc/interface.rst",

@@ -295,9 +295,11 @@ Review of the end-of-epoch scan
        rest the new, and the specification allows either value only for requests.
      - minor
      - The specification allows either value, set by set, for a scan under way, and likewise MIGRATE_THRESHOLD and
-       DENSE_THRESHOLD for a drain under way.
+       DENSE_THRESHOLD, page by page, for a drain under way.
      - +test=hotlist (HOT_THRESHOLD raised from 6 to 10 in the middle of a scan, each set's offers checked against one
-       of the two values). The drain thresholds are planned.
+       of the two values) and +test=drain_thresholds (MIGRATE_THRESHOLD raised from 10 to 40, then DENSE_THRESHOLD
+       lowered from 8 to 4, in the middle of one drain, each page's outcome checked against the old and the new value,
+       and each value seen deciding at least one page)
 
 S-1, S-4, S-5, S-10, S-11 and S-13 are closed by the specification and the integration notes. S-2 is closed in the
 line-cache bank, which holds an allocation in a register of its own so that validates never wait behind it. S-6 is

@@ -752,12 +752,13 @@ module kittiwake_tb;
       fail($sformatf("bench timing: %s needs %0d cycles but the scan may start in %0d", label, cycles, time_left()));
   endtask
 
-  // Runs the model's epoch end in a quiet window before the scan. A second HOT_THRESHOLD is for a write during the scan.
-  task automatic plan_epoch(string label, bit quarantined = 0, int other_hot = -1);
+  // Runs the model's epoch end in a quiet window before the scan. A second HOT_THRESHOLD is for a write during the scan,
+  // and a second MIGRATE_THRESHOLD or DENSE_THRESHOLD for a write during the drain.
+  task automatic plan_epoch(string label, bit quarantined = 0, int other_hot = -1, int other_migrate = -1, int other_dense = -1);
     wait_quiet();
     if (time_left() < 150)
       fail($sformatf("bench timing: %s reached the quiet window %0d cycles before the scan", label, time_left()));
-    model.end_epoch(cycle, quarantined, other_hot);
+    model.end_epoch(cycle, quarantined, other_hot, other_migrate, other_dense);
     $display("cycle %0d %s: epoch end planned,%s", cycle, label, model.describe_plan());
   endtask
 
@@ -808,6 +809,7 @@ module kittiwake_tb;
     end
     wait_cycles(20);
     model.resolve_open(cycle);
+    model.resolve_judged(cycle);
     check_counters(label);
   endtask
 
@@ -1779,6 +1781,81 @@ module kittiwake_tb;
     return total;
   endfunction
 
+  // THRESHOLDS WRITTEN IN A DRAIN
+  function automatic int pages_started(longint pages[$]);
+    int total = 0;
+    foreach (pages[n])
+      if (commands_of(pages[n], 0) + commands_of(pages[n], 1) > 0)
+        total++;
+    return total;
+  endfunction
+
+  // MIGRATE_THRESHOLD goes from 10 to 40 while the pages with keys between the two drain, then DENSE_THRESHOLD from 8
+  // to 4 while the pages with 6 lines drain. The front end is slowed, and each write is posted once a few of those
+  // pages have sent commands, so that the core's copy changes among them.
+  task automatic test_drain_thresholds();
+    localparam int MIGRATE_OLD = 10;
+    localparam int MIGRATE_NEW = 40;
+    localparam int DENSE_OLD = 8;
+    localparam int DENSE_NEW = 4;
+    longint key_pages[$];                       // keys 12 to 35: moved under the old MIGRATE_THRESHOLD, dropped under the new
+    longint line_pages[$];                      // keys 40 to 55: 6 lines filled under the old DENSE_THRESHOLD, migrated under the new
+    longint dropped_after = page_number(0, 30, 5200);
+    longint filled_after = page_number(1, 30, 5201);
+    longint migrated_after = page_number(2, 30, 5202);
+    bring_up(8192, 64, 8, MIGRATE_OLD, DENSE_OLD);
+
+    // keys 12 to 35 with 12 or 3 lines, keys 40 to 55 with 6, 10 or 2 lines, and two keys below both thresholds
+    need_time(3000, "drain threshold traffic");
+    for (int n = 0; n < 24; n++) begin
+      key_pages.push_back(page_number(n % 4, 20 + n / 4, 5000 + n));
+      touch(key_pages[n], 12 + n, (n % 3 == 2) ? 3 : 12, (5 * n) % 64);
+    end
+    for (int n = 0; n < 16; n++) begin
+      line_pages.push_back(page_number(n % 4, 40 + n / 4, 5100 + n));
+      touch(line_pages[n], 40 + n, (n % 4 == 3) ? 10 : (n % 8 == 1) ? 2 : 6, (7 * n) % 64);
+    end
+    touch(page_number(3, 30, 5203), 8, 8);
+    touch(page_number(0, 31, 5204), 9, 8);
+    shuffle_requests();
+    plan_epoch(.label("thresholds written in a drain"), .other_migrate(MIGRATE_NEW), .other_dense(DENSE_NEW));
+
+    // MIGRATE_THRESHOLD after seven of the pages between its values, DENSE_THRESHOLD after four pages with keys 40 and up
+    ready_percent = 10;
+    while (pages_started(key_pages) < 7 && time_left() > -20000)
+      wait_cycles(1);
+    model.migrate_posted = cycle;
+    ring_write(REG_MIGRATE, MIGRATE_NEW);
+    $display("cycle %0d: MIGRATE_THRESHOLD %0d written from cycle %0d, %0d of %0d pages between the values had sent commands",
+             cycle, MIGRATE_NEW, model.migrate_posted, pages_started(key_pages), key_pages.size());
+    while (pages_started(line_pages) < 4 && time_left() > -20000)
+      wait_cycles(1);
+    model.dense_posted = cycle;
+    ring_write(REG_DENSE, DENSE_NEW);
+    $display("cycle %0d: DENSE_THRESHOLD %0d written from cycle %0d, %0d of %0d pages with keys 40 to 55 had sent commands",
+             cycle, DENSE_NEW, model.dense_posted, pages_started(line_pages), line_pages.size());
+    wait_cycles(CONFIG_SETTLE + 20);
+    ready_percent = 100;
+    finish_epoch("thresholds written in a drain");
+    $display("cycle %0d: MIGRATE_THRESHOLD %0d decided %0d pages and %0d decided %0d", cycle, MIGRATE_OLD,
+             model.judged_migrate[0], MIGRATE_NEW, model.judged_migrate[1]);
+    $display("cycle %0d: DENSE_THRESHOLD %0d decided %0d pages and %0d decided %0d", cycle, DENSE_OLD,
+             model.judged_dense[0], DENSE_NEW, model.judged_dense[1]);
+    if (model.judged_migrate[0] == 0 || model.judged_migrate[1] == 0)
+      fail("bench timing: the MIGRATE_THRESHOLD write did not fall among the pages that it decides");
+    if (model.judged_dense[0] == 0 || model.judged_dense[1] == 0)
+      fail("bench timing: the DENSE_THRESHOLD write did not fall among the pages that it decides");
+
+    // the next drain uses both written values alone
+    touch(dropped_after, 39, 8);
+    touch(filled_after, 41, 3);
+    touch(migrated_after, 42, 5);
+    settle_epoch("written thresholds");
+    if (commands_of(dropped_after, 0) + commands_of(dropped_after, 1) != 0 || commands_of(filled_after, 1) != 3
+        || commands_of(migrated_after, 0) != 1)
+      fail("the drain after the writes did not use MIGRATE_THRESHOLD 40 and DENSE_THRESHOLD 4");
+  endtask
+
   // EPOCH TIMER
   // A scan that starts early reads a marker page before its last access, so the marker stays below MIGRATE_THRESHOLD.
   task automatic test_epoch();
@@ -2177,6 +2254,7 @@ module kittiwake_tb;
       "linecache": test_linecache();
       "saturate": test_saturate();
       "epoch": test_epoch();
+      "drain_thresholds": test_drain_thresholds();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_cycles(20);

@@ -73,6 +73,14 @@ package kw_model;
     return $sformatf("0x%0h", value);
   endfunction
 
+  function automatic string outcome_text(action_e action);
+    case (action)
+      ACT_MIGRATE: return "was migrated";
+      ACT_FILL: return "was filled line by line";
+      default: return "was dropped";
+    endcase
+  endfunction
+
   // CONFIGURATION
   class kw_registers;
     bit [31:0] control;
@@ -494,6 +502,9 @@ package kw_model;
     int next;
     bit seen;
     bit open;                                   // offered under only one of two thresholds
+    int population;                             // bitmap bits set at the scan
+    action_e outcome[2][2];                     // by MIGRATE_THRESHOLD, then DENSE_THRESHOLD, old value first
+    bit undecided;                              // the two values of a threshold give different outcomes
 
     function int commands();
       if (action == ACT_MIGRATE)
@@ -527,7 +538,7 @@ package kw_model;
           return $sformatf("page %s (key %0d) sent %0d of %0d commands", hex(pages[i].page), key, pages[i].next, pages[i].commands());
       if (take == pages.size()) begin
         foreach (pages[i])
-          if (pages[i].commands() > 0 && !pages[i].seen && !pages[i].open)
+          if (pages[i].commands() > 0 && !pages[i].seen && !pages[i].open && !pages[i].undecided)
             return $sformatf("page %s (key %0d) sent no command", hex(pages[i].page), key);
       end else if (visible() && taken != take)
         return $sformatf("%0d of the %0d pages with key %0d were moved, expected %0d", taken, pages.size(), key, take);
@@ -564,6 +575,14 @@ package kw_model;
     int open_lower;                             // sets judged by the lower of the two thresholds
     int open_higher;
     bit eligible[longint];                      // pages that may be moved when not exact
+
+    // MIGRATE_THRESHOLD and DENSE_THRESHOLD of a drain in which they are written, the value at the plan first
+    int drain_migrate[2];
+    int drain_dense[2];
+    longint migrate_posted;                     // cycle at which the bench posted the write
+    longint dense_posted;
+    int judged_migrate[2];                      // pages whose outcome only the old, or only the new, value gives
+    int judged_dense[2];
 
     // pending must-hit checks
     kw_fill pending_fill[$];
@@ -704,13 +723,19 @@ package kw_model;
       for (int g = plan_group; g < plan.size(); g++)
         foreach (plan[g].pages[i]) begin
           kw_page_plan item = plan[g].pages[i];
-          if (item.page == page && item.commands() > 0) begin
+          if (item.page == page && (item.commands() > 0 || item.undecided)) begin
             for (int earlier = plan_group; earlier < g; earlier++) begin
-              string gap = plan[earlier].unfinished();
+              string gap;
+              foreach (plan[earlier].pages[j])
+                if (plan[earlier].pages[j].undecided && !plan[earlier].pages[j].seen)
+                  judge(now, command.present, plan[earlier].pages[j], ACT_DROP);
+              gap = plan[earlier].unfinished();
               if (gap != "")
                 fail(now, $sformatf("command for page %s (key %0d) came while %s", hex(page), plan[g].key, gap));
             end
             plan_group = g;
+            if (item.undecided)
+              judge(now, command.present, item, command.op ? ACT_FILL : ACT_MIGRATE);
             if (!item.seen) begin
               item.seen = 1;
               plan[g].taken++;
@@ -762,7 +787,7 @@ package kw_model;
           return gap;
         foreach (plan[g].pages[i])
           if (plan[g].take == plan[g].pages.size() && plan[g].pages[i].commands() > 0 && !plan[g].pages[i].seen
-              && !plan[g].pages[i].open)
+              && !plan[g].pages[i].open && !plan[g].pages[i].undecided)
             return $sformatf("page %s (key %0d) sent no command", hex(plan[g].pages[i].page), plan[g].key);
       end
       return "";
@@ -810,7 +835,9 @@ package kw_model;
     // EPOCH END
     // A drain that falls inside the quarantine after a core reset drops every kept page. With a second threshold, for
     // a HOT_THRESHOLD write during the scan, a page offered under only one of the two is open until its set is resolved.
-    function void end_epoch(longint now, bit quarantined = 0, int other_hot = -1);
+    // Second MIGRATE_THRESHOLD and DENSE_THRESHOLD values are for writes during the drain, and a page whose outcome
+    // depends on them is undecided until its commands, or those of a later page, show which value it met.
+    function void end_epoch(longint now, bit quarantined = 0, int other_hot = -1, int other_migrate = -1, int other_dense = -1);
       kw_page_plan bucket[256][$];
       int offers = 0;
       int opened = 0;
@@ -820,6 +847,16 @@ package kw_model;
       plan.delete();
       plan_group = 0;
       open_pending = 0;
+      drain_migrate[0] = int'(registers.migrate);
+      drain_migrate[1] = (other_migrate >= 0) ? other_migrate : drain_migrate[0];
+      drain_dense[0] = int'(registers.dense);
+      drain_dense[1] = (other_dense >= 0) ? other_dense : drain_dense[0];
+      migrate_posted = -1;
+      dense_posted = -1;
+      for (int v = 0; v < 2; v++) begin
+        judged_migrate[v] = 0;
+        judged_dense[v] = 0;
+      end
 
       // scan
       for (int b = 0; b < 4; b++)
@@ -855,22 +892,31 @@ package kw_model;
           kept += group.take;
           foreach (bucket[key][i]) begin
             kw_page_plan item = bucket[key][i];
-            if (quarantined || !registers.migrate_enable() || key < int'(registers.migrate))
-              item.action = ACT_DROP;
-            else if (popcount(page_table.bitmap_of(item.page)) >= int'(registers.dense))
-              item.action = ACT_MIGRATE;
-            else begin
-              bit [63:0] bits = page_table.bitmap_of(item.page);
-              item.action = ACT_FILL;
-              for (int l = 0; l < 64; l++)
-                if (bits[l] && !cache.holds((item.page << 6) | l))
-                  item.lines.push_back(l);
-            end
+            bit [63:0] bits = page_table.bitmap_of(item.page);
+            item.population = popcount(bits);
+            for (int m = 0; m < 2; m++)
+              for (int d = 0; d < 2; d++)
+                if (quarantined || !registers.migrate_enable() || key < drain_migrate[m])
+                  item.outcome[m][d] = ACT_DROP;
+                else if (item.population >= drain_dense[d])
+                  item.outcome[m][d] = ACT_MIGRATE;
+                else
+                  item.outcome[m][d] = ACT_FILL;
+            item.action = item.outcome[0][0];
+            item.undecided = item.outcome[0][1] != item.action || item.outcome[1][0] != item.action
+                             || item.outcome[1][1] != item.action;
+            for (int l = 0; l < 64; l++)
+              if (bits[l] && !cache.holds((item.page << 6) | l))
+                item.lines.push_back(l);
             if (item.open && item.commands() == 0)
               fail(now, $sformatf("bench: open page %s sends no command, so its offer can't be seen", hex(item.page)));
+            if (item.undecided && (bucket[key].size() > 1 || item.open))
+              fail(now, $sformatf("bench: page %s depends on a threshold written in the drain and shares its key", hex(item.page)));
+            if (item.undecided && item.lines.size() == 0)
+              fail(now, $sformatf("bench: page %s has no line to fill, so its fills can't be told from a drop", hex(item.page)));
             group.pages.push_back(item);
           end
-          if (group.pages[0].action == ACT_DROP)
+          if (group.pages[0].action == ACT_DROP && !group.pages[0].undecided)
             counters.add(DROPS, now, group.take);
           plan.push_front(group);
         end
@@ -914,6 +960,51 @@ package kw_model;
           open_higher++;
       counters.add(CANDIDATES, now, taken);
       kept_total += taken;
+    endfunction
+
+    // Takes the outcome that an undecided page showed by the given cycle, and counts the threshold values that give
+    // it when only one of the two does.
+    function void judge(longint now, longint decided, kw_page_plan item, action_e shown);
+      bit by_migrate[2];
+      bit by_dense[2];
+      string text = $sformatf("page %s (key %0d, %0d lines) %s", hex(item.page), item.key, item.population, outcome_text(shown));
+      item.undecided = 0;
+      item.action = shown;
+      for (int v = 0; v < 2; v++) begin
+        by_migrate[v] = 0;
+        by_dense[v] = 0;
+      end
+      for (int m = 0; m < 2; m++)
+        for (int d = 0; d < 2; d++)
+          if (item.outcome[m][d] == shown) begin
+            by_migrate[m] = 1;
+            by_dense[d] = 1;
+          end
+      if (!by_migrate[0] && !by_migrate[1]) begin
+        fail(now, $sformatf("%s, which neither MIGRATE_THRESHOLD %0d or %0d nor DENSE_THRESHOLD %0d or %0d gives", text,
+                            drain_migrate[0], drain_migrate[1], drain_dense[0], drain_dense[1]));
+        return;
+      end
+      if (shown == ACT_DROP)
+        counters.add(DROPS, now);
+      if (by_migrate[0] != by_migrate[1]) begin
+        judged_migrate[by_migrate[1]]++;
+        if (by_migrate[1] && (migrate_posted < 0 || decided < migrate_posted))
+          fail(now, $sformatf("%s by cycle %0d, as under MIGRATE_THRESHOLD %0d, which was not yet written", text, decided, drain_migrate[1]));
+      end
+      if (by_dense[0] != by_dense[1]) begin
+        judged_dense[by_dense[1]]++;
+        if (by_dense[1] && (dense_posted < 0 || decided < dense_posted))
+          fail(now, $sformatf("%s by cycle %0d, as under DENSE_THRESHOLD %0d, which was not yet written", text, decided, drain_dense[1]));
+      end
+    endfunction
+
+    // Undecided pages that sent no command by the end of the drain were dropped.
+    function void resolve_judged(longint now);
+      foreach (plan[g])
+        foreach (plan[g].pages[i])
+          if (plan[g].pages[i].undecided)
+            judge(now, now, plan[g].pages[i], ACT_DROP);
     endfunction
 
     // A planned page that left the table before its probe is dropped instead.
