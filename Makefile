@@ -26,7 +26,10 @@ RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(
 FLOORPLAN_SCRIPTS = $(STAMPS)/settings_place.mk flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/layout.tcl \
 	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 # Repair in placement reads the SDC, which the floorplan database does not hold.
-PLACE_SCRIPTS = $(STAMPS)/settings_place.mk constraints/kittiwake.sdc flow/scan_stitch.tcl flow/supply_connect.tcl
+# A revision's own settings file joins the stamps of the stages that it sets.
+VARIANT_SETTINGS = $(filter-out flow/config.mk,$(FLOW_CONFIG))
+PLACE_SCRIPTS = $(STAMPS)/settings_place.mk constraints/kittiwake.sdc flow/scan_stitch.tcl flow/clock_taps.tcl \
+	flow/supply_connect.tcl $(VARIANT_SETTINGS)
 
 # A stage reruns when the content of its inputs changes, not their dates. Run one make
 # at a time on a build folder: separate invocations race on the stamps.
@@ -66,7 +69,8 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha
 	$(ORFS) do-place
 
 # CLOCK TREE AND REPAIR AFTER IT
-CTS_SCRIPTS = $(STAMPS)/settings_cts.mk flow/cts.tcl flow/post_cts.tcl constraints/kittiwake.sdc
+CTS_SCRIPTS = $(STAMPS)/settings_cts.mk flow/cts.tcl flow/clock_taps.tcl flow/post_cts.tcl constraints/kittiwake.sdc \
+	$(VARIANT_SETTINGS)
 $(eval $(call content_stamp,cts,$(RESULTS)/3_place.odb $(CTS_SCRIPTS)))
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	$(ORFS) do-cts
@@ -74,8 +78,13 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 # GLOBAL AND DETAILED ROUTING, FILL CELLS
 ROUTE_SCRIPTS = $(STAMPS)/settings_route.mk flow/route_margins.tcl flow/supply_connect.tcl
 $(eval $(call content_stamp,route,$(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)))
+# Detailed routing takes up to 28 GB, so the revisions' routers wait for each other on a
+# lock when both flows run at once.
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
-	$(ORFS) do-route
+	$(ORFS) do-grt
+	@mkdir -p $(FLOW_BUILD)
+	flock $(FLOW_BUILD)/detailed_route.lock $(ORFS) do-5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINAL DATABASE, NETLIST, PARASITICS AND REPORT
 FINAL_SCRIPTS = flow/config.mk flow/final_report.tcl flow/final_timing.tcl
@@ -323,12 +332,20 @@ SIGNOFF_CONFIG ?= signoff/kittiwake.toml
 # figures, or --release.
 SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-one
-# Each revision's routed database is the one signed off. The ECO (make eco) has not yet
-# completed on the base, so it stays out of this target.
+# Both flows run side by side, each logged in the build folder, and their detailed routes
+# take turns on a lock. The sign-off runs follow once both databases exist, since the
+# revision's frozen check reads the base's. Each revision's routed database is the one
+# signed off, and neither needs the ECO (make eco).
 signoff:
+	$(MAKE) multihost-source
+	@mkdir -p $(FLOW_BUILD)
 	status=0; \
+	$(MAKE) gds > $(FLOW_BUILD)/base_flow.log 2>&1 & base=$$!; \
+	$(MH_MAKE) gds > $(FLOW_BUILD)/multihost_flow.log 2>&1 & revision=$$!; \
+	wait $$base || status=1; \
+	wait $$revision || status=1; \
 	$(MAKE) signoff-one || status=1; \
-	{ $(MAKE) multihost-source && $(MH_MAKE) signoff-one; } || status=1; \
+	$(MH_MAKE) signoff-one || status=1; \
 	exit $$status
 
 # Every check runs even when an earlier one fails, and the target fails if any did.
@@ -345,6 +362,10 @@ signoff-one: $(SIGNOFF_RESULTS)/6_final.gds
 	{ $(ORFS) FLOW_VARIANT=$(SIGNOFF_VARIANT) run RUN_SCRIPT=scripts/reserve_report.tcl CHECK_ODB=6_final.odb \
 		CHECK_SPEF=6_final.spef CHECK_SDC=constraints/func.sdc RUN_LOG_NAME_STEM=reserve_report && \
 		grep -q "RESERVE REPORT PASS" $(FLOW_BUILD)/logs/asap7/kittiwake/$(SIGNOFF_VARIANT)/reserve_report.log; } || status=1; \
+	{ $(ORFS) FLOW_VARIANT=$(SIGNOFF_VARIANT) run RUN_SCRIPT=scripts/scan_hold_report.tcl CHECK_ODB=6_final.odb \
+		CHECK_SPEF=6_final.spef RUN_LOG_NAME_STEM=scan_hold_report && \
+		grep -q "SCAN HOLD fast" $(FLOW_BUILD)/logs/asap7/kittiwake/$(SIGNOFF_VARIANT)/scan_hold_report.log && \
+		! grep -q "SCAN HOLD FAIL" $(FLOW_BUILD)/logs/asap7/kittiwake/$(SIGNOFF_VARIANT)/scan_hold_report.log; } || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) --out $(SIGNOFF_BUILD)/$(SIGNOFF_VARIANT) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 

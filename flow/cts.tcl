@@ -44,64 +44,8 @@ proc clock_buffer {name x y input} {
   return $output
 }
 
-proc box_um {inst} {
-  set box [$inst getBBox]
-  set micron [[ord::get_db_block] getDbUnitsPerMicron]
-  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($micron)}}]
-}
-
-# TAP POSITIONS
-# One tap in each page-table bank's channel, between its two macros. The heap and the
-# line-cache banks between the inner channels hold over half of the registers, so that
-# band gets three taps at the sixth, half and five-sixth points of its registers.
-set bank_macros {}
-set line_cache_macros {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  if {[regexp {pt_bank\D*(\d+)} [$inst getName] -> index]} {
-    dict lappend bank_macros $index [box_um $inst]
-  } elseif {[regexp {lc_bank\D*(\d+)} [$inst getName] -> index]} {
-    dict set line_cache_macros $index [box_um $inst]
-  }
-}
-set middle_y [expr {($core_y0 + $core_y1) / 2.0}]
-set taps {}
-foreach index [lsort -integer [dict keys $bank_macros]] {
-  lassign [dict get $bank_macros $index] first second
-  set channel_x0 [expr {min([lindex $first 2], [lindex $second 2])}]
-  set channel_x1 [expr {max([lindex $first 0], [lindex $second 0])}]
-  dict set taps bank$index [expr {($channel_x0 + $channel_x1) / 2.0}]
-}
-set centre_x0 [lindex [dict get $line_cache_macros 0] 2]
-set centre_x1 [lindex [dict get $line_cache_macros 1] 0]
-set centre [expr {($centre_x0 + $centre_x1) / 2.0}]
-set band_x0 [expr {([dict get $taps bank1] + $centre) / 2.0}]
-set band_x1 [expr {($centre + [dict get $taps bank2]) / 2.0}]
-set band {}
-foreach inst [$block getInsts] {
-  if {![string match DFF* [[$inst getMaster] getName]] && ![string match SDF* [[$inst getMaster] getName]]} continue
-  set x [expr {[lindex [$inst getLocation] 0] / double($micron)}]
-  if {$x >= $band_x0 && $x < $band_x1} {
-    lappend band $x
-  }
-}
-set band [lsort -real $band]
-foreach tap {centre_west centre centre_east} fraction {0.1667 0.5 0.8333} {
-  dict set taps $tap [lindex $band [expr {int($fraction * [llength $band])}]]
-}
-
-# A tap that falls on the heap's register-file column moves to its nearer side.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  lassign [box_um $inst] x0 y0 x1 y1
-  if {$middle_y < $y0 || $middle_y > $y1} continue
-  dict for {tap x} $taps {
-    if {$x > $x0 - 1.0 && $x < $x1 + 1.0} {
-      dict set taps $tap [expr {$x - $x0 < $x1 - $x ? $x0 - 1.0 : $x1 + 1.0}]
-    }
-  }
-}
-set taps [lsort -stride 2 -index 1 -real $taps]
+# TAP POSITIONS AND PORT REGISTERS
+source flow/clock_taps.tcl
 
 # TRUNK
 # The root stands at the clock pin on the north edge and drives three trunk buffers in
@@ -136,6 +80,54 @@ dict for {tap x} $taps {
 # where placement put it, an x1 gate drove its branch across a bank (140 ps), and the
 # branches are balanced to the slowest one.
 set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
+
+# A gate whose registers lie on both sides of a wall (KW_COLUMN_TAPS) is split: each side
+# gets a copy of the gate with the same clock, enable and test enable, so that no gated
+# branch crosses the wall. In run multihost-2 the heap's stage-3 to stage-7 gates each fed
+# registers on both sides of the register-file column.
+proc wall_side {x} {
+  set side 0
+  foreach wall $::tap_walls {
+    if {$x > [lindex $wall 1]} {
+      incr side
+    }
+  }
+  return $side
+}
+
+set split_gates 0
+foreach inst [$block getInsts] {
+  if {![llength $::tap_walls] || ![string match ICG* [[$inst getMaster] getName]]} continue
+  set sides {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    dict lappend sides [wall_side [expr {[lindex [[$iterm getInst] getLocation] 0] / double($micron)}]] $iterm
+  }
+  if {[dict size $sides] < 2} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  foreach side [lrange [lsort -integer [dict keys $sides]] 1 end] {
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_side$side"]
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus PLACED
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block "[$gated_net getName]_side$side"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach iterm [dict get $sides $side] {
+      set load [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      $iterm disconnect
+      [$load findITerm $pin] connect $copy_net
+    }
+    incr split_gates
+  }
+}
+if {[llength $::tap_walls]} {
+  puts "Clock: $split_gates clock gates copied to the far side of a wall"
+}
+
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set sum_x 0
@@ -152,25 +144,6 @@ foreach inst [$block getInsts] {
   $inst swapMaster $gate_master
 }
 
-# PORT REGISTERS
-# Registers on the north and south port paths share one reference, the mean clock arrival,
-# so they stay on the centre taps under the pins wherever placement put them. In base-11 a
-# completion event register placed by bank 1 took the bank tap and arrived 24 ps ahead of
-# every other port register.
-set port_registers {}
-set port_pins {}
-foreach port [get_ports {obs_* rdr_* cmd_* cpl_*} -filter "direction == input"] {
-  lappend port_pins {*}[get_fanout -from $port -endpoints_only -flat]
-}
-foreach port [get_ports {obs_* rdr_* cmd_* cpl_*} -filter "direction == output"] {
-  lappend port_pins {*}[get_fanin -to $port -startpoints_only -flat]
-}
-foreach pin $port_pins {
-  if {[get_property $pin is_port]} continue
-  dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-}
-puts "Clock: [dict size $port_registers] registers on north and south port paths"
-
 # SINKS TO TAPS
 # Every other register and clock gate moves to the tap nearest to it along the strip.
 set moved 0
@@ -178,14 +151,7 @@ foreach iterm [$core_clock_net getITerms] {
   set inst [$iterm getInst]
   if {[$inst getName] eq "core_clk_root_buf"} continue
   set x [expr {[lindex [$inst getLocation] 0] / double($micron)}]
-  set port_register [dict exists $port_registers [string map {\\ ""} [$inst getName]]]
-  set nearest ""
-  dict for {tap tap_x} $taps {
-    if {$port_register && ![string match centre* $tap]} continue
-    if {$nearest eq "" || abs($x - $tap_x) < abs($x - [dict get $taps $nearest])} {
-      set nearest $tap
-    }
-  }
+  set nearest [nearest_tap $taps $x [dict exists $port_registers [string map {\\ ""} [$inst getName]]]]
   $iterm disconnect
   $iterm connect [dict get $tap_nets $nearest]
   incr moved
@@ -204,6 +170,85 @@ foreach iterm $ring_sinks {
   $iterm connect $ring_root
 }
 
+# SCAN LOCKUP LATCHES
+# A scan hop from a register on one tap's tree to a register on another's is timed
+# across two branches of the trunk, whose skew the extraction can move by 15 ps or more
+# (run multihost-1 missed hold by 1.3 ps on a 71 um hop between two taps). With
+# KW_SCAN_TAPS set, such a hop passes a latch that is open while the launching
+# register's clock is low, so the capturing register sees the new bit half a cycle late.
+# The latch stands beside the launching register and shares its clock net.
+proc tap_of_net {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    if {[dict exists $::tap_of $net]} {
+      return [dict get $::tap_of $net]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm CLK] eq "NULL"} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm CLK] getNet]
+  }
+  return ""
+}
+
+# The register whose output reaches this scan input through buffers and inverters.
+proc launching_register {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match SDFH* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+if {[info exists ::env(KW_SCAN_TAPS)] && $::env(KW_SCAN_TAPS)} {
+  set ::tap_of {}
+  dict for {tap net} $tap_nets {
+    dict set ::tap_of $net $tap
+  }
+  dict set ::tap_of $ring_root ring
+  set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+  set lockups 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set scan_input [$inst findITerm SI]
+    set hop [$scan_input getNet]
+    set launch [launching_register $hop]
+    if {$launch eq ""} continue
+    set launch_clock [[$launch findITerm CLK] getNet]
+    if {[tap_of_net $launch_clock] eq [tap_of_net [[$inst findITerm CLK] getNet]]} continue
+    set latch [odb::dbInst_create $block $latch_master scan_lockup_$lockups]
+    $latch setLocation {*}[$launch getLocation]
+    $latch setPlacementStatus PLACED
+    [$latch findITerm CLK] connect $launch_clock
+    [$latch findITerm D] connect $hop
+    set latched [odb::dbNet_create $block scan_lockup_${lockups}_q]
+    [$latch findITerm Q] connect $latched
+    $scan_input disconnect
+    $scan_input connect $latched
+    incr lockups
+  }
+  puts "Scan: $lockups hops between taps' trees pass a lockup latch"
+}
+
 # TREE BUILDER
 # The builder starts at the clock ports and passes over the trunk nets, so the trunk
 # stays as placed. Below the taps it follows the clock gates and balances their
@@ -215,3 +260,10 @@ set ::env(CTS_ARGS) [list \
   -root_buf $::clock_buffer_master \
   -sink_clustering_enable \
   -repair_clock_nets]
+
+# With KW_GATE_CLUSTERS set to a count and a diameter (um), the clock gates of a tap are
+# clustered that coarsely, so that they hang closer to the tap.
+if {[info exists ::env(KW_GATE_CLUSTERS)]} {
+  lassign $::env(KW_GATE_CLUSTERS) size diameter
+  lappend ::env(CTS_ARGS) -macro_clustering_size $size -macro_clustering_max_diameter $diameter
+}

@@ -170,6 +170,12 @@ dict for {name pin_names} $macro_pins {
       if {[dict get $gated $leaf]} continue
       lassign [$inst getLocation] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      # A register across a wall (KW_COLUMN_TAPS) counts as far as any, so the macro's
+      # clock comes from its own side where it can.
+      set micron [$block getDbUnitsPerMicron]
+      if {[llength $::tap_walls] && [wall_side [expr {$x / double($micron)}]] != [wall_side [expr {$pin_x / double($micron)}]]} {
+        set distance [expr {$distance + 1000000 * $micron}]
+      }
       if {$best eq "" || $distance < $best_distance} {
         set best $leaf
         set best_distance $distance

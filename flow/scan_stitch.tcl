@@ -133,6 +133,19 @@ proc serpentine {runs} {
   foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend ordered [lindex $entry 2]
   }
+  if {[dict size $::register_tap] == 0} {
+    return $ordered
+  }
+
+  # Taps west to east, each walked as above.
+  set by_tap {}
+  foreach run $ordered {
+    dict lappend by_tap [dict get $::register_tap [lindex $run 0]] $run
+  }
+  set ordered {}
+  foreach tap [lsort -integer [dict keys $by_tap]] {
+    lappend ordered {*}[dict get $by_tap $tap]
+  }
   return $ordered
 }
 
@@ -169,6 +182,59 @@ proc end_on_reset {chain} {
     }
   }
   utl::error FLW 923 "no register with a reset to end a chain of [llength $chain] runs"
+}
+
+# CHAINS BY CLOCK TAP
+# With KW_SCAN_TAPS set, the walk takes the core_clk registers tap by tap, with the taps
+# that the clock-tree script will choose, so that a chain crosses between two taps' trees
+# only where it moves on to the next tap. Walked in 10 um lanes alone, a lane that
+# straddles the boundary of two taps crossed it at almost every hop (729 hops in run
+# multihost-2's placement). The clock-tree script puts a lockup latch on each hop that
+# still crosses.
+set ::register_tap {}
+if {[info exists ::env(KW_SCAN_TAPS)] && $::env(KW_SCAN_TAPS)} {
+  set micron [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_y0 [expr {[$core yMin] / double($micron)}]
+  set core_y1 [expr {[$core yMax] / double($micron)}]
+  source flow/clock_taps.tcl
+  set rank {}
+  foreach tap [dict keys $taps] {
+    dict set rank $tap [dict size $rank]
+  }
+
+  # A register behind a clock gate goes with its gate, which the clock-tree script moves
+  # to the middle of the gate's loads.
+  set core_clock_net [[$block findBTerm core_clk] getNet]
+  foreach inst [dict get $domains core_clk] {
+    set port_register [dict exists $port_registers [string map {\\ ""} [$inst getName]]]
+    set x [lindex [$inst getLocation] 0]
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne $core_clock_net} {
+      set gate ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set gate [$iterm getInst]
+        }
+      }
+      if {$gate eq "" || [$gate findITerm CLK] eq "NULL"} break
+      set sum_x 0
+      set count 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr sum_x [lindex [[$iterm getInst] getLocation] 0]
+        incr count
+      }
+      set x [expr {$sum_x / $count}]
+      set port_register 0
+      set net [[$gate findITerm CLK] getNet]
+    }
+    dict set ::register_tap $inst [dict get $rank [nearest_tap $taps [expr {$x / double($micron)}] $port_register]]
+  }
+  foreach inst [dict get $domains ring_clk] {
+    dict set ::register_tap $inst [dict size $rank]
+  }
+  puts "Scan: registers walked tap by tap over [dict size $taps] core_clk taps"
 }
 
 set chains {}
@@ -273,6 +339,38 @@ foreach chain $chains {
   lappend lengths [llength $chain]
 }
 puts "Scan chains: [llength $chains], lengths $lengths"
+
+# LONG FLOP OUTPUTS
+# The scan flops come in one drive strength, which the resizer may not change, so a flop
+# output that runs far is driven by an x1 cell. In run multihost-2 the worst routed slews
+# (up to 319.9 ps against 320) were all such nets, several of them a bank's result going
+# to the gather with a scan hop on it, and repair had estimated them 20 to 30% lower. A
+# flop whose output net spans more than KW_FLOP_BUFFER_SPAN um (half-perimeter) drives it
+# through a buffer placed beside the flop.
+set flop_buffer_span [expr {[info exists ::env(KW_FLOP_BUFFER_SPAN)] ? $::env(KW_FLOP_BUFFER_SPAN) : 0}]
+if {$flop_buffer_span > 0} {
+  set span_limit [expr {$flop_buffer_span * [$block getDbUnitsPerMicron]}]
+  set flop_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set buffered 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] <= $span_limit} continue
+    set buffer [odb::dbInst_create $block $flop_buffer_master flop_output_buf_$buffered]
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    set stub [odb::dbNet_create $block flop_output_$buffered]
+    $output disconnect
+    $output connect $stub
+    [$buffer findITerm A] connect $stub
+    [$buffer findITerm Y] connect $net
+    incr buffered
+  }
+  puts "Flop outputs: $buffered nets over $flop_buffer_span um driven through a buffer"
+}
 
 # SCAN-ENABLE TREE
 # Repair buffers the scan enable for fanout alone, without regard to where its loads lie:

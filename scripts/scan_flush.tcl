@@ -25,6 +25,12 @@ proc next_stages {net} {
           if {$output ne "NULL"} {
             lappend next $output [expr {$inversions + ($kind eq "INV")}]
           }
+        } elseif {[string match DLL* $master] && $pin eq "D"} {
+          # a lockup latch between two taps' trees
+          set output [[$inst findITerm Q] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output $inversions
+          }
         }
       }
     }

@@ -98,3 +98,8 @@ scheme = "qualified"
 from = ["u_ring_node.u_counter_bank.value"]
 to = ["u_ring_node.count_value_ring"]
 reason = "counter value held in the core domain while acknowledge is high, taken in the ring domain after the acknowledge is synchronized"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches on scan hops between two taps' clock trees, added by the clock-tree script; they are open while the launching register's clock is low and sit only on the scan path"
