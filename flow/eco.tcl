@@ -33,6 +33,39 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -start_incremental
 
+# PORT BUFFERS
+# An input port whose wire reaches a cell other than a buffer gets a buffer at its pin. In
+# run multihost-3 the first flop of chain 7 stood near scan_in[7], so repair left that
+# port without the wire buffers that every other scan input had.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set bare [lmap iterm [$net getITerms] {expr {[string match BUF* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}}]
+  if {![llength $bare]} continue
+  set stem [regsub -all {\W+} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block $buffer_master ${stem}port_buf]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block ${stem}buffered]
+  [$buffer findITerm Y] connect $buffered
+  foreach iterm $bare {
+    set load [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    [$load findITerm $pin] connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  incr port_buffers
+}
+puts "ECO: $port_buffers input ports given a buffer"
+
 # SLEW, THEN HOLD
 # Detailed routing can take a net far from its global route, so slew is repaired again on
 # the extracted wires, and hold only where a repair has broken it.

@@ -240,7 +240,7 @@ if {$failures == $pin_failures} {
 }
 
 # SCAN CHAINS
-# Traced back from each scan_out through buffers, so they hold after repair.
+# Traced back from each scan_out through buffers and lockup latches, so they hold after repair.
 proc driver_of {net} {
   if {$net eq "NULL"} {
     return ""
@@ -257,6 +257,10 @@ proc driver_of {net} {
       set input [$inst findITerm A]
       if {![$master isSequential] && $input ne "NULL" && [$inst findITerm Y] eq $iterm} {
         return [driver_of [$input getNet]]
+      }
+      # a lockup latch between two taps' trees
+      if {[string match DLL* [$master getName]] && [[$iterm getMTerm] getName] eq "Q"} {
+        return [driver_of [[$inst findITerm D] getNet]]
       }
       return [list pin $iterm]
     }
