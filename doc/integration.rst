@@ -303,22 +303,27 @@ has no VDD or VSS signal pin to connect.
      - Corner
      - Base, run base-14
      - Revision, run multihost-2
+     - Revision, run multihost-3
    * - ``core_clk``
      - slow
      - 180.5 to 295.8
      - 189.1 to 319.0
+     - 194.2 to 307.7
    * - ``core_clk``
      - fast
      - 125.5 to 200.9
      - 130.9 to 210.6
+     - 132.0 to 202.0
    * - ``ring_clk``
      - slow
      - 76.8 to 91.5
      - 76.0 to 99.3
+     - 78.3 to 109.7
    * - ``ring_clk``
      - fast
      - 50.7 to 59.5
      - 50.1 to 66.1
+     - 51.7 to 76.2
 
 The models are optimistic, and the read-back below measures by how much. We found three causes.
 
@@ -439,6 +444,11 @@ left open. Unused macro outputs are among the drivers without a load.
      - not timed
      -
      -
+
+The views of run multihost-3 (``build/views/multihost3``) read back with the same results: pins, the top at both
+corners, both modes' SDC and both corners' SPEF pass (66,737 loaded nets annotated, 81 drivers without a load and 993
+on no net), and the slow model fails on every interface, by at most +37.3 ps on input setup (``obs_valid``) and
++238.1 ps on the earliest output (``obs_ready``).
 
 The check compares the slow model only. The fast model is linked and its pins and clock-tree paths are checked, but
 its port timing is not compared with the block. The GDS, ``kittiwake_pg.v`` and the scan-chain file are not read

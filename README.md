@@ -25,20 +25,21 @@ build folder, gave again every figure below that names base-13 (runs/base_14.rst
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Lookups per cycle, mixed workload | at least 0.9 | 1.000 | signoff bench, run `workload`, commit 6183c9a |
-| Request to redirect | at most 4 cycles | 4 | signoff bench, all nine runs, commit 6183c9a |
+| Request to redirect | at most 4 cycles | 4 | signoff bench, all ten runs, commit d2d1c3b |
 | Lookups per cycle into one bank | one per two cycles less forced slots | 0.472, and 0.444 through a scan | signoff bench, run `saturate`, commit 6183c9a |
 | Line / branch coverage | 90% / 90% | 98.8% / 97.9% | signoff coverage, run base-13 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 19 | signoff mutants, run base-13 |
 | Setup at SS 0.63 V 100 C, 1.25 ns, func and shift | slack at least 0 | +157.1 ps | signoff slack, run base-13 |
 | Hold at SS and FF, func and shift | slack at least 0 | +5.0 ps (FF) | signoff slack, run base-13 |
-| Setup reserve for the multi-host revision | 100 ps on the page-table loop and heap compare stages | 165.3 ps and 373.0 ps | `scripts/reserve_report.tcl`, run base-13 |
+| Hold of the worst scan hop, shift mode at FF | recorded | +10.6 ps (`u_migrate.id_table[31][15]` to `u_migrate.spare_entry[15]`) | `scripts/scan_hold_report.tcl`, run base-14 |
+| Setup reserve for the multi-host revision | 100 ps on the page-table write-back, the bypass-to-candidate paths, the heap's sift hand-off and its level write | 165.3, 187.0, 373.0 and 170.9 ps | `scripts/reserve_report.tcl`, run base-14 |
 | Standard cells | about 48,000 as placed (an estimate; the locked ceiling is 96,000) | 46,908 by sign-off's count, 57,670 placed with taps, hold and clock buffers | signoff size and placement, run base-13 |
 | Utilization (cells, taps, macros over core) | 51% from the scan netlist | 51.0% from the scan netlist, 52.7% routed without fill | run base-13, `scripts/check_floorplan.tcl` |
 | Outline | 4.5:1, height at least 84 um plus one row | core 416.88 x 92.61 um (4.50), die 421.20 x 96.93 um | fixed at RTL freeze; signoff goals, run base-13 |
 | SLVT share of cells | at most 28% | 8.8% of 57,670 cells | run base-13, `scripts/check_floorplan.tcl` |
 | Insertion delay / skew at port registers | under 300 ps / 62.5 ps | 283.8 ps / 36.3 ps at SS with the routed SPEF | run base-13, `scripts/clock_report.tcl` |
 | Clock slew | 60 ps at TT | 27.4 ps | signoff clocks, run base-13 |
-| Data slew and port buffers | the SDC's 320 ps; a buffer on every port | every port buffered; worst pin 294.8 ps at SS | signoff electrical, run base-13 |
+| Data slew and port buffers | the SDC's 320 ps, with at least 16 ps (5%) to spare; a buffer on every port | every port buffered; worst pin 294.8 ps at SS, 25.2 ps inside | signoff electrical, run base-13 |
 | Static IR drop per rail | at most 3% | VDD 1.96%, VSS 1.50%, both at the level-5 register file | signoff ir, run base-13 |
 | Power at the workload | recorded | 75.2 mW at 800 MHz | signoff power, run base-13 |
 | Routing, antennas, DRC, LVS | clean | routing and LVS pass (LVS traces metal to the cells' pins, since the kit has no LVS deck); DRC passes on the windows it runs, with the rule classes that stock blocks break not judged; antennas not applicable, since the kit has no antenna rules | signoff, run base-13 |
@@ -69,8 +70,9 @@ Still listed:
   longer after 13 write hits, which the interface allows) and bit 18 of the ERRORS counter (262,144 errored
   completions). Registers that flat synthesis merges (each bank's copy of the broadcast request) are listed for the
   rtl check as retimed, so the floorplan's per-bank input registers are one register in the layout.
-- Review row S-13 is covered for HOT_THRESHOLD during a scan (run `hotlist`); MIGRATE_THRESHOLD and DENSE_THRESHOLD
-  written during a drain have no run yet.
+- Review row S-13 is covered for HOT_THRESHOLD during a scan (run `hotlist`) and for MIGRATE_THRESHOLD and
+  DENSE_THRESHOLD written during a drain (run `drain_thresholds`, in the base bench and the revision's, commit
+  d2d1c3b). Each page is checked against one of the two values, and the run fails unless both values decide pages.
 - `make signoff` as one command from an empty build folder has not been timed on this machine: run base-14 ran the
   same rules in two commands (`make gds`, then `make signoff-one`) so that the revision's detailed routing could wait
   for the base's, since two at once need more memory than the machine has.
@@ -87,28 +89,35 @@ limits and adds a `[frozen]` table against the base's final database (ports, pin
 
 ![Routed layout of the multi-host revision](doc/kittiwake_multihost_routed.png)
 
-The revision passes every measured check of the sign-off command in run multihost-2 (runs/multihost_2.rst), built
-from an empty build folder beside run base-14: hold, clock slew and data slew, open in multihost-1, now pass, and the
-frozen ports, pins, pin order and outline match base-14's database. One project target is missed: core_clk insertion
-reaches 309.3 ps at SS against 300 ps on 91 of the heap's stage-5 and stage-6 sift registers (listed in
-`signoff/pending`; the requirements set no insertion bound).
+The revision's last full run is multihost-3 (runs/multihost_3.rst). It keeps the base's outline, pins, macro columns
+and grid, and the revision's configuration (`flow/multihost.mk`) switches on three flow settings that the base does
+not take: flop outputs over 50 um drive through a buffer, the scan chains are walked tap by tap with a lockup latch on
+every hop between two taps' trees, and no clock tree crosses a macro that spans the core (the heap's register-file
+column above all). The sign-off command passes every check on its routed database but one, electrical: two pins on
+one lockup latch's 93 um hop reach 335.8 ps, and `scan_in[7]` has no buffer. Both are new with this run, and the
+scripted ECO (`make eco`) is the fix under way. The project's clock report still misses its insertion target, at
+304.1 ps against 300 ps (`signoff/pending`; the requirements set no insertion bound). The revision is therefore not
+signed off at this commit; run multihost-2's database, which passed every check of the sign-off command, is the one
+that release 1.0 signed off.
 
 | Target (revision) | Limit | Measured | Source |
 |---|---|---|---|
-| Cells | about 52,000 | 53,458 by sign-off's count, 64,947 placed | signoff size and placement, run multihost-2 |
-| Utilization after routing (own script) | about 55% (the plan's estimate was about 52% from the scan netlist) | 55.4% | `scripts/check_floorplan.tcl`, run multihost-2 |
-| Pins and outline | the base's | same positions, order, shapes and outline (266 pins) | `make pin-check` and signoff frozen, run multihost-2 against base-14 |
-| Setup / hold | at least 0 | +50.7 ps (page-table bank 3, `op_bypass` to `cand_stored`) / +7.8 ps (FF, func and shift) | signoff slack, run multihost-2 |
-| Page-table loop / heap compare setup slack | recorded | 153.2 / 337.0 ps | `scripts/reserve_report.tcl`, run multihost-2 |
-| Static IR drop per rail | at most 3% | VDD 1.96%, VSS 1.50%, at the level-5 register file | signoff ir, run multihost-2 |
-| Clock slew | 60 ps at TT | 26.5 ps | signoff clocks, run multihost-2 |
-| Data slew | the SDC's 320 ps | worst 319.9 ps at SS (0.1 ps inside), no pin over | signoff electrical, run multihost-2 |
-| Insertion / port-register skew | under 300 ps / 62.5 ps | 309.3 ps (misses, 91 heap stage-5 and stage-6 registers) / 24.6 ps | `scripts/clock_report.tcl`, run multihost-2 |
-| SLVT share | at most 28% | 13.5% of 64,947 cells | `scripts/check_floorplan.tcl`, run multihost-2 |
-| Power at the workload | recorded | 76.5 mW at 800 MHz | signoff power, run multihost-2 |
-| Bench | every run passes, 0.9 lookups per cycle, redirect in 4 cycles | 15 items pass (the revision's runs with the base's) | signoff bench, run multihost-2 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 20 (survivors: the epoch step, the line-cache reservation and a high counter bit, as in the base) | signoff mutants, run multihost-2 |
-| Line / branch coverage | 90% / 90% | 98.9% / 98.0% | signoff coverage, run multihost-2 |
+| Cells | about 52,000 | 53,458 by sign-off's count, 66,407 placed | signoff size and placement, run multihost-3 |
+| Utilization after routing (own script) | about 55% (the plan's estimate was about 52% from the scan netlist) | 55.8% | `scripts/check_floorplan.tcl`, run multihost-3 |
+| Pins and outline | the base's | same positions, order, shapes and outline (266 pins) | `make pin-check` and signoff frozen, run multihost-3 against base-14 |
+| Setup / hold | at least 0 | +66.8 ps / +6.5 ps (FF) | signoff slack, run multihost-3 |
+| Reserve groups (write-back, bypass to candidate, sift hand-off, level write) | at least 0 | 149.3, 79.7, 305.2 and 92.4 ps | `scripts/reserve_report.tcl` with `RESERVE_PS=0`, run multihost-3 |
+| Worst scan hop hold, shift mode at FF | recorded | +11.4 ps (237 lockup latches between taps' trees) | `scripts/scan_hold_report.tcl`, run multihost-3 |
+| Static IR drop | at most 3% | VDD 1.96% | signoff ir, run multihost-3 |
+| Clock slew | 60 ps at TT | 23.1 ps | signoff clocks, run multihost-3 |
+| Data slew | the SDC's 320 ps, with at least 16 ps to spare | 335.8 ps on one latched scan hop, 2 pins over (fails) | signoff electrical, run multihost-3 |
+| Port buffers | a buffer on every port | `scan_in[7]` has none (fails) | signoff electrical, run multihost-3 |
+| Insertion / port-register skew | under 300 ps / 62.5 ps | 304.1 ps (misses) / 35.1 ps | `scripts/clock_report.tcl`, run multihost-3 |
+| SLVT share | at most 28% | 13.2% of 66,407 cells | `scripts/check_floorplan.tcl`, run multihost-3 |
+| Power at the workload | recorded | 76.9 mW at 800 MHz | signoff power, run multihost-3 |
+| Bench | every run passes, 0.9 lookups per cycle, redirect in 4 cycles | 16 items pass (the revision's twelve runs) | signoff bench, run multihost-3 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 20 (survivors: the epoch step, the line-cache reservation and a high counter bit, as in the base) | signoff mutants, run multihost-3 |
+| Line / branch coverage | 90% / 90% | 98.9% / 98.0% | signoff coverage, run multihost-3 |
 
 ## Release 1.0
 
@@ -130,6 +139,26 @@ multihost-views` is committed and was not run on it); the mutant survivors and t
 
 The targets against measured results are in the two tables above, each figure naming its run.
 
+## Release 1.1 (in progress)
+
+Release 1.1 is not complete at this commit. What stands:
+
+- The base is unchanged (run base-14's database). `signoff run signoff/kittiwake.toml -D variant=base --release` with
+  this release's bench, at commit 93adc7e: `SIGNOFF PASS kittiwake: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults`. Its data slew keeps 25.2 ps to spare and its worst scan hop +10.6 ps at FF (run base-14).
+- Hand-off views of both revisions are built and read back (`make views-check`, `make multihost-views-check`; see the
+  integration notes, section Hand-off views). Pins, the abstract and models in a top, both modes' SDC and both corners'
+  SPEF pass. The slow model fails against the block's own port timing on every interface, because
+  `write_timing_model` leaves out the block's derates and writes no early clock-to-output arc, so the chip must time
+  the block flat until the models are fixed.
+- The setup reserve report names its groups by what they measure and adds the bypass-to-candidate paths.
+- Review row S-13 has its run (`drain_thresholds`) in both benches.
+- The revision's run multihost-3 is described above, with its two electrical misses and the insertion miss.
+
+Not done: `make signoff` as one command from an empty build folder. It needs about seven hours on this machine (see
+Using the repository), longer than a working session here, so it was not run; the Makefile now runs both flows side by
+side and orders their detailed routes on a lock.
+
 ## Using the repository
 
 Tools: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts with its asap7 platform
@@ -140,17 +169,20 @@ packages among them when they are missing.
 |---|---|
 | `make check` | the test command: lock, design, bench, coverage, mutants, placement and goals by `signoff` on the base, the revision's design, bench, coverage and mutants, and the flow through placement with the flow, floorplan, pin, scan-flush and four-state checks, their failing cases, and `signoff --early` |
 | `make place` | synthesis, floorplan, grid, pins, scan and placement; stages rerun when their inputs' content changes |
-| `make timing`, `make clock-report`, `make reserve-report` | slack at both corners, clock insertion and port skew, and the setup reserve of the page-table loop and heap compare stages, on the placed or clock-tree database |
+| `make timing`, `make clock-report`, `make reserve-report` | slack at both corners, clock insertion and port skew, and the setup reserve of the page-table write-back and bypass-to-candidate paths and of the heap's sift hand-off and level write, on the placed or clock-tree database |
 | `make cts`, `make route`, `make gds` | the clock tree with repair, routing, finish and GDS |
 | `make eco` | the scripted ECO on the routed database (`flow/eco.tcl`) and its final report and GDS |
 | `make multihost-source`, `make multihost` | the revision's sources (the patches in `eco/multihost` on a copy) and its flow to GDS |
-| `make signoff` | both revisions to GDS, the base first, then the project's own checks on each final database (scan flush, four-state, pins against the base's, utilization and SLVT share, clock insertion and port skew, setup reserve) and a whole `signoff run` of each |
-| `make views` | the hand-off views (GDS, netlists, LEF, SDC by mode, Liberty at the slow and fast corners, SPEF, pin order) of the database that is signed off, in `build/views` |
+| `make signoff` | both revisions to GDS side by side (their detailed routes take turns on a lock), then for each revision the project's own checks on its final database (scan flush, four-state, pins against the base's, utilization and SLVT share, clock insertion and port skew, setup reserve, scan-hop hold) and a whole `signoff run` |
+| `make views`, `make multihost-views` | the hand-off views (GDS, netlists, LEF, SDC by mode, Liberty at the slow and fast corners, SPEF, pin order) of a revision's signed-off database, in `build/views` |
+| `make views-check`, `make multihost-views-check`, `make test-views-check` | the views read back as the chip reads them, with `views_check.rpt` in the views folder, and the five broken views that the check must reject |
 | `make doc/kittiwake_routed.png` | the layout picture of the final database |
 
-Make `build/` a link to a folder outside the checkout to keep results between checkouts. On 8 threads, `make signoff`
-takes about five hours from a clean checkout for both revisions, most of it in detailed routing (about an hour for each
-revision) and in the two whole sign-off runs (about 25 minutes each).
+Make `build/` a link to a folder outside the checkout to keep results between checkouts. `make signoff` has not been
+timed as one command on this machine (15 cores, 47 GB). The parts that were timed add up to about seven hours from a
+clean checkout: placement and the tree of both revisions side by side (about an hour), detailed routing one revision
+at a time on 8 threads (118 min for the base in run base-14 and 159 min for the revision in run multihost-2, up to
+28 GB each), the finish and GDS (about 15 minutes each) and the two whole sign-off runs (40 to 60 minutes each).
 
 The project's own checks cover what `signoff` does not measure, and each has a case in `tests/cases/` that it must
 reject: `scripts/scan_flush.tcl` (a shift simulation through all nine chains), `scripts/four_state.tcl` (no control
