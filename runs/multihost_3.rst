@@ -92,7 +92,7 @@ Both misses come from this run's changes:
 
 The sign-off run with ``--release`` on this database was stopped once the first run had shown the electrical failure.
 The scripted ECO (``make eco``, ``flow/eco.tcl``) now gives an input port that reaches logic directly a buffer at its
-pin, and repairs slew on the extracted wires. Its first start was stopped by the machine's memory limit while both
+pin, and repairs slew on the extracted wires. Its first start was killed by the machine's memory limit while both
 sign-off runs were going. Its second start is described under ECO below.
 
 ==========================================  ================================  ================================
@@ -130,8 +130,9 @@ the centre taps.
 Open after this run:
 
 * Insertion 304.1 ps against 300 ps (second of three attempts). It stays in ``signoff/pending``.
-* Electrical: two slew pins on one lockup latch's hop and the unbuffered ``scan_in[7]``, to be fixed by the ECO. The
-  flow itself should give long latched hops a stronger latch or a buffer, and buffer every scan input at its pin.
+* Electrical: two slew pins on one lockup latch's hop and the unbuffered ``scan_in[7]``. The ECO did not complete (see
+  below). The flow itself should give long latched hops a buffer or a stronger latch, and buffer every scan input at
+  its pin.
 * The tree stage's 991 extra hold buffers were not traced.
 * The revision's views were rebuilt from this database (build/views/multihost3). Their read-back fails on the slow
   model's port timing exactly as on multihost-2's views, and passes every other item.
@@ -149,4 +150,8 @@ ECO
     ECO: 6 cells changed, 11 nets routed again
     ECO: g_pt_bank\[0\].u_pt_bank.request_queue\[4\]\[19\]$_DFFE_PP_/SE lost its access, its nets are routed again
 
-Its detailed route had not ended when this record was written, and the ECO database has no sign-off run yet.
+The retry then began a detailed route that reached 3,872 violations at half of its first pass, 13 minutes in, so it
+was rerouting far more than the 11 nets it had unrouted, as the base's ECOs did (runs base-11-eco and base-12-eco).
+At that rate it would not have ended within the working session, and it was stopped. The revision's electrical miss
+stays in ``signoff/pending``. The fix belongs in the flow rather than in an ECO: a latched hop longer than a flop
+output's 50 um should get a buffer or a stronger latch, and every scan input a buffer at its pin, in the next run.

@@ -18,3 +18,4 @@ base-13,2026-12-21,RTL f3f7bce; flow d65917e,6 final and GDS; whole sign-off run
 base-14,2026-12-21,RTL f3f7bce; flow d65917e,6 final and GDS; whole sign-off run,157.1,0,5.0,0,0,38607,52.7,57670,base-13's inputs rebuilt from an empty build folder on a new machine by make gds and make signoff-one; same hold buffers (2699 + 2232); GRT 14.62% no overflow; DRT clean in 7 passes (118 min on this machine); own scripts pass; SIGNOFF PASS with all 20 recorded figures equal to base-13's
 multihost-2,2026-12-21,patches of commit 1924a3a on RTL f3f7bce; flow d65917e,6 final and GDS; whole sign-off run and release run,50.7,0,7.8,0,0,38607,55.4,64947,revision from an empty build folder beside base-14: scan enable by location (11064 loads); 24 clock buffers moved and 20 added; 2892 + 2355 hold buffers; GRT 16.47% no overflow; DRT clean in 7 passes (159 min); all sign-off checks pass (make signoff-one failed only on three stale pending rows); frozen pins and outline pass against base-14; clock slew 26.5 ps; worst data slew 319.9 ps; own insertion 309.3 ps on 91 heap registers misses 300 ps
 multihost-3,2026-12-22,patches of commit d2d1c3b on RTL f3f7bce; flow 93adc7e,6 final and GDS; whole sign-off run,66.8,0,6.5,0,0,38607,55.8,66407,revision settings: 345 flop outputs buffered; chains walked tap by tap with 237 lockup latches; sinks and gates kept on their side of wall macros (12 gates copied); 3883 + 2328 hold buffers; GRT 16.76% no overflow; DRT clean in 7 passes (151 min; 27.2 GB); sign-off fails electrical only (335.8 ps on one latched hop; scan_in[7] unbuffered); own insertion 304.1 ps misses 300 ps; port skew 35.1 ps; worst scan hop hold +11.4 ps FF
+multihost-3-eco,2026-12-22,commit 8b40a9b,ECO detailed route (stopped in its first pass),not timed,not timed,not timed,0,3872 at half of the first pass,38607,not measured,not measured,flow/eco.tcl on multihost-3: scan_in[7] port buffer; 3 slew buffers and 1 resize; 1 hold buffer; 11 nets unrouted; first start killed by the memory limit beside two sign-off runs; second start lost a pin access (DRT-1231) then rerouted widely and was stopped 13 min into the retry

@@ -70,12 +70,13 @@ Still listed:
   longer after 13 write hits, which the interface allows) and bit 18 of the ERRORS counter (262,144 errored
   completions). Registers that flat synthesis merges (each bank's copy of the broadcast request) are listed for the
   rtl check as retimed, so the floorplan's per-bank input registers are one register in the layout.
-- Review row S-13 is covered for HOT_THRESHOLD during a scan (run `hotlist`) and for MIGRATE_THRESHOLD and
-  DENSE_THRESHOLD written during a drain (run `drain_thresholds`, in the base bench and the revision's, commit
-  d2d1c3b). Each page is checked against one of the two values, and the run fails unless both values decide pages.
-- `make signoff` as one command from an empty build folder has not been timed on this machine: run base-14 ran the
-  same rules in two commands (`make gds`, then `make signoff-one`) so that the revision's detailed routing could wait
-  for the base's, since two at once need more memory than the machine has.
+- `make signoff` as one command from an empty build folder has not been run on this machine. Run base-14 ran the same
+  rules in two commands (`make gds`, then `make signoff-one`). The target now runs both revisions' flows side by side
+  and lets their detailed routes take turns on a lock, since two at once need more memory than the machine has.
+
+Review row S-13 is covered for HOT_THRESHOLD during a scan (run `hotlist`) and for MIGRATE_THRESHOLD and
+DENSE_THRESHOLD written during a drain (run `drain_thresholds`, in the base bench and the revision's, commit d2d1c3b).
+Each page is checked against one of the two values, and the run fails unless both values decide pages.
 
 ## Multi-host revision
 
@@ -94,8 +95,9 @@ and grid, and the revision's configuration (`flow/multihost.mk`) switches on thr
 not take: flop outputs over 50 um drive through a buffer, the scan chains are walked tap by tap with a lockup latch on
 every hop between two taps' trees, and no clock tree crosses a macro that spans the core (the heap's register-file
 column above all). The sign-off command passes every check on its routed database but one, electrical: two pins on
-one lockup latch's 93 um hop reach 335.8 ps, and `scan_in[7]` has no buffer. Both are new with this run, and the
-scripted ECO (`make eco`) is the fix under way. The project's clock report still misses its insertion target, at
+one lockup latch's 93 um hop reach 335.8 ps, and `scan_in[7]` has no buffer. Both are new with this run. The scripted
+ECO (`make eco`) buffers both, but its detailed route rerouted far more than the nets it changed and was stopped
+before it ended, so the fix is left to the next run of the flow. The project's clock report still misses its insertion target, at
 304.1 ps against 300 ps (`signoff/pending`; the requirements set no insertion bound). The revision is therefore not
 signed off at this commit; run multihost-2's database, which passed every check of the sign-off command, is the one
 that release 1.0 signed off.
@@ -143,7 +145,9 @@ The targets against measured results are in the two tables above, each figure na
 
 Release 1.1 is not complete at this commit. What stands:
 
-- The base is unchanged (run base-14's database). `signoff run signoff/kittiwake.toml -D variant=base --release` with
+- The base is unchanged (run base-14's database). The clock-tree and scan-stitch scripts were reorganized for the
+  revision's settings (`flow/clock_taps.tcl`), with every new branch off for the base, so the base's stamps changed
+  and `make` would rebuild it. That rebuild is expected to repeat base-14's database and was not run. `signoff run signoff/kittiwake.toml -D variant=base --release` with
   this release's bench, at commit 93adc7e: `SIGNOFF PASS kittiwake: 29 passed; not applicable: frozen, antenna,
   rebuilt, levels, faults`. Its data slew keeps 25.2 ps to spare and its worst scan hop +10.6 ps at FF (run base-14).
 - Hand-off views of both revisions are built and read back (`make views-check`, `make multihost-views-check`; see the
@@ -153,7 +157,8 @@ Release 1.1 is not complete at this commit. What stands:
   the block flat until the models are fixed.
 - The setup reserve report names its groups by what they measure and adds the bypass-to-candidate paths.
 - Review row S-13 has its run (`drain_thresholds`) in both benches.
-- The revision's run multihost-3 is described above, with its two electrical misses and the insertion miss.
+- The revision's run multihost-3 is described above. It closes the column crossings of the clock tree and the scan
+  hops between taps' trees without a latch, and leaves the insertion miss (304.1 ps) and a new electrical miss.
 
 Not done: `make signoff` as one command from an empty build folder. It needs about seven hours on this machine (see
 Using the repository), longer than a working session here, so it was not run; the Makefile now runs both flows side by
