@@ -69,7 +69,7 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha
 	$(ORFS) do-place
 
 # CLOCK TREE AND REPAIR AFTER IT
-CTS_SCRIPTS = $(STAMPS)/settings_cts.mk flow/cts.tcl flow/clock_taps.tcl flow/post_cts.tcl constraints/kittiwake.sdc \
+CTS_SCRIPTS = $(STAMPS)/settings_cts.mk flow/cts.tcl flow/clock_taps.tcl flow/clock_trim.tcl flow/post_cts.tcl constraints/kittiwake.sdc \
 	$(VARIANT_SETTINGS)
 $(eval $(call content_stamp,cts,$(RESULTS)/3_place.odb $(CTS_SCRIPTS)))
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha

@@ -226,7 +226,14 @@ if {[info exists ::env(KW_SCAN_TAPS)] && $::env(KW_SCAN_TAPS)} {
   }
   dict set ::tap_of $ring_root ring
   set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+  # A latch whose hop spans more than KW_FLOP_BUFFER_SPAN um (half-perimeter, from the
+  # launching register to the scan input) takes the x3 drive, as a long flop output takes
+  # a buffer. In run multihost-3 the x1 latch scan_lockup_36 drove a 93 um hop, and its
+  # routed slew at SS was 335.8 ps against 320 ps where repair had estimated it within.
+  set strong_latch_master [$db findMaster DLLx3_ASAP7_75t_L]
+  set latch_span [expr {[info exists ::env(KW_FLOP_BUFFER_SPAN)] ? $::env(KW_FLOP_BUFFER_SPAN) : 0}]
   set lockups 0
+  set strong_lockups 0
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set scan_input [$inst findITerm SI]
@@ -235,7 +242,16 @@ if {[info exists ::env(KW_SCAN_TAPS)] && $::env(KW_SCAN_TAPS)} {
     if {$launch eq ""} continue
     set launch_clock [[$launch findITerm CLK] getNet]
     if {[tap_of_net $launch_clock] eq [tap_of_net [[$inst findITerm CLK] getNet]]} continue
-    set latch [odb::dbInst_create $block $latch_master scan_lockup_$lockups]
+    set master $latch_master
+    if {$latch_span > 0} {
+      lassign [$launch getLocation] launch_x launch_y
+      lassign [$inst getLocation] capture_x capture_y
+      if {abs($capture_x - $launch_x) + abs($capture_y - $launch_y) > $latch_span * $micron} {
+        set master $strong_latch_master
+        incr strong_lockups
+      }
+    }
+    set latch [odb::dbInst_create $block $master scan_lockup_$lockups]
     $latch setLocation {*}[$launch getLocation]
     $latch setPlacementStatus PLACED
     [$latch findITerm CLK] connect $launch_clock
@@ -246,7 +262,7 @@ if {[info exists ::env(KW_SCAN_TAPS)] && $::env(KW_SCAN_TAPS)} {
     $scan_input connect $latched
     incr lockups
   }
-  puts "Scan: $lockups hops between taps' trees pass a lockup latch"
+  puts "Scan: $lockups hops between taps' trees pass a lockup latch, $strong_lockups of them over $latch_span um with the x3 latch"
 }
 
 # TREE BUILDER

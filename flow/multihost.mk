@@ -11,6 +11,13 @@ export KW_FLOP_BUFFER_SPAN = 50
 # in the clock-tree script (run multihost-1's hold miss).
 export KW_SCAN_TAPS = 1
 
+# A scan input without a buffer gets one at its pin (run multihost-3's scan_in[7]).
+export KW_SCAN_IN_BUFFERS = 1
+
 # CLOCK TREE
 # No tap's tree crosses the heap's register-file column (run multihost-2's insertion).
 export KW_COLUMN_TAPS = 1
+
+# The tree builder's delay buffers that leave a branch later than the latest branch built
+# without them are taken out again (run multihost-3's insertion).
+export KW_TRIM_PADDING = 1

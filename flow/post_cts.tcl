@@ -1,5 +1,32 @@
 set block [ord::get_db_block]
 
+# The registers that a clock net reaches through clock buffers and gates.
+proc registers_below {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated ne "NULL"} {
+        lappend registers {*}[registers_below $gated]
+      }
+    } elseif {[$inst findITerm CLK] ne "NULL"} {
+      lappend registers $inst
+    } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend registers {*}[registers_below [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $registers
+}
+
+# DELAY BUFFERS THAT LEAVE A BRANCH LATE (KW_TRIM_PADDING, flow/clock_trim.tcl)
+if {[info exists ::env(KW_TRIM_PADDING)] && $::env(KW_TRIM_PADDING)} {
+  source flow/clock_trim.tcl
+  trim_clock_padding
+}
+
 # Whether a clock gate stands between this clock net and its port.
 proc behind_gate {net} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
@@ -154,7 +181,24 @@ dict for {name pin_names} $macro_pins {
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
+  # Where the write gate was copied to the far side of a wall (KW_COLUMN_TAPS), the copy
+  # that clocks most of the write registers is the one the macros lead. In run
+  # multihost-3 banks 2 and 3 took the original gate, which kept 8 write registers on the
+  # far side of the bank's macros while 186 took the copy; their macros were clocked
+  # after those registers, and 1,479 hold buffers went into the macros' write data.
   set write_gate [$block findInst "$unit.u_write_gate.u_icg"]
+  set write_registers -1
+  foreach inst [$block getInsts] {
+    if {[string first "$unit.u_write_gate.u_icg_side" [$inst getName]] != 0} continue
+    if {$write_registers < 0} {
+      set write_registers [llength [registers_below [[$write_gate findITerm GCLK] getNet]]]
+    }
+    set count [llength [registers_below [[$inst findITerm GCLK] getNet]]]
+    if {$count > $write_registers} {
+      set write_gate $inst
+      set write_registers $count
+    }
+  }
   if {$write_gate ne "NULL"} {
     set parent [[$write_gate findITerm CLK] getNet]
   } else {

@@ -274,13 +274,38 @@ set order [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $order "# chain INDEX DOMAIN LENGTH, then its flops from scan_in to scan_out."
 puts $order "# Each flop's QN drives the next flop's SI, so every stage inverts."
 set index 0
+set scan_in_buffers 0
 foreach chain $chains {
   set domain [expr {$index < $core_chains ? "core_clk" : "ring_clk"}]
   set net [port_net "scan_in\[$index\]"]
+  set port_buffered 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getInst] findITerm Y] ne "NULL"} {
       set net [[[$iterm getInst] findITerm Y] getNet]
+      set port_buffered 1
     }
+  }
+  # With KW_SCAN_IN_BUFFERS set, a scan input that synthesis left without a buffer gets
+  # one at its pin. Unread in the RTL, the scan inputs had buffers only where repair
+  # later put wire buffers on a long first hop; in run multihost-3 chain 7 began beside
+  # its pin, got none, and its flop met the port directly (sign-off's port buffer check).
+  if {!$port_buffered && [info exists ::env(KW_SCAN_IN_BUFFERS)] && $::env(KW_SCAN_IN_BUFFERS)} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_in_${index}_buf"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_in_${index}_buffered"]
+    [$buffer findITerm Y] connect $net
+    set bterm [$block findBTerm "scan_in\[$index\]"]
+    foreach pin [$bterm getBPins] {
+      set box [$pin getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr scan_in_buffers
   }
   puts $order "chain $index $domain [llength $chain]"
   foreach inst $chain {
@@ -333,6 +358,9 @@ foreach chain $chains {
   incr index
 }
 close $order
+if {[info exists ::env(KW_SCAN_IN_BUFFERS)] && $::env(KW_SCAN_IN_BUFFERS)} {
+  puts "Scan: $scan_in_buffers scan inputs given a buffer at their pin"
+}
 
 set lengths {}
 foreach chain $chains {
