@@ -270,6 +270,21 @@ proc output_net {iterm} {
   return $net
 }
 
+# A port's buffer stands at its pin, inside the core; x and y serve a port without a pin.
+proc place_at_pin {buffer bterm x y} {
+  set block [ord::get_db_block]
+  foreach pin [$bterm getBPins] {
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 set order [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $order "# chain INDEX DOMAIN LENGTH, then its flops from scan_in to scan_out."
 puts $order "# Each flop's QN drives the next flop's SI, so every stage inverts."
@@ -294,17 +309,7 @@ foreach chain $chains {
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block "scan_in_${index}_buffered"]
     [$buffer findITerm Y] connect $net
-    set bterm [$block findBTerm "scan_in\[$index\]"]
-    foreach pin [$bterm getBPins] {
-      set box [$pin getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    set core [$block getCoreArea]
-    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
-    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    place_at_pin $buffer [$block findBTerm "scan_in\[$index\]"] 0 0
     incr scan_in_buffers
   }
   puts $order "chain $index $domain [llength $chain]"
@@ -339,16 +344,7 @@ foreach chain $chains {
     [$buffer findITerm Y] connect $port_net
     $bterm connect $port_net
     lassign [[[lindex $chain end] findITerm QN] getAvgXY] found x y
-    foreach pin [$bterm getBPins] {
-      set box [$pin getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    set core [$block getCoreArea]
-    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
-    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    place_at_pin $buffer $bterm $x $y
   }
   if {$tie_net ne "NULL" && [$tie_net getBTerms] eq "" && [llength [$tie_net getITerms]] == 1} {
     set tie [[lindex [$tie_net getITerms] 0] getInst]

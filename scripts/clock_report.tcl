@@ -133,9 +133,13 @@ set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^(.*u_pt_bank)\.u_\w+\.u_macro$} $name -> unit]} continue
-  set gate [$block findInst "$unit.u_write_gate.u_icg"]
-  if {$gate eq "NULL"} continue
-  set writes [leaf_registers [[$gate findITerm GCLK] getNet]]
+  # A write gate copied to the far side of a wall (u_icg_sideN) clocks write registers too.
+  set writes {}
+  foreach gate [$block getInsts] {
+    if {[string first "$unit.u_write_gate.u_icg" [$gate getName]] != 0} continue
+    lappend writes {*}[leaf_registers [[$gate findITerm GCLK] getNet]]
+  }
+  if {![llength $writes]} continue
   set clock_pin [get_pins "$name/clk"]
   foreach corner {slow fast} {
     set macro_time [dict get [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise] core_clk $corner]
