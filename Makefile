@@ -332,9 +332,13 @@ SIGNOFF_CONFIG ?= signoff/kittiwake.toml
 # figures, or --release.
 SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-one
+# More arguments for the revision's sign-off run alone, such as --record after a revision
+# setting that moves its figures while the base's stay as recorded.
+MH_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 # Both flows run side by side, each logged in the build folder, and their detailed routes
-# take turns on a lock. The sign-off runs follow once both databases exist, since the
-# revision's frozen check reads the base's. Each revision's routed database is the one
+# take turns on a lock. Each revision's sign-off follows its own flow, so the first one's
+# runs beside the other's detailed route; the revision's also waits for the base's final
+# database, which its frozen check reads. Each revision's routed database is the one
 # signed off, and neither needs the ECO (make eco).
 signoff:
 	$(MAKE) multihost-source
@@ -343,9 +347,11 @@ signoff:
 	$(MAKE) gds > $(FLOW_BUILD)/base_flow.log 2>&1 & base=$$!; \
 	$(MH_MAKE) gds > $(FLOW_BUILD)/multihost_flow.log 2>&1 & revision=$$!; \
 	wait $$base || status=1; \
+	$(MAKE) signoff-one > $(FLOW_BUILD)/base_signoff.log 2>&1 & base_signoff=$$!; \
 	wait $$revision || status=1; \
-	$(MAKE) signoff-one || status=1; \
-	$(MH_MAKE) signoff-one || status=1; \
+	$(MH_MAKE) signoff-one SIGNOFF_ARGS="$(MH_SIGNOFF_ARGS)" > $(FLOW_BUILD)/multihost_signoff.log 2>&1 || status=1; \
+	wait $$base_signoff || status=1; \
+	grep -H "^SIGNOFF [A-Z]*" $(FLOW_BUILD)/base_signoff.log $(FLOW_BUILD)/multihost_signoff.log; \
 	exit $$status
 
 # Every check runs even when an earlier one fails, and the target fails if any did.
