@@ -19,3 +19,5 @@ base-14,2026-12-21,RTL f3f7bce; flow d65917e,6 final and GDS; whole sign-off run
 multihost-2,2026-12-21,patches of commit 1924a3a on RTL f3f7bce; flow d65917e,6 final and GDS; whole sign-off run and release run,50.7,0,7.8,0,0,38607,55.4,64947,revision from an empty build folder beside base-14: scan enable by location (11064 loads); 24 clock buffers moved and 20 added; 2892 + 2355 hold buffers; GRT 16.47% no overflow; DRT clean in 7 passes (159 min); all sign-off checks pass (make signoff-one failed only on three stale pending rows); frozen pins and outline pass against base-14; clock slew 26.5 ps; worst data slew 319.9 ps; own insertion 309.3 ps on 91 heap registers misses 300 ps
 multihost-3,2026-12-22,patches of commit d2d1c3b on RTL f3f7bce; flow 93adc7e,6 final and GDS; whole sign-off run,66.8,0,6.5,0,0,38607,55.8,66407,revision settings: 345 flop outputs buffered; chains walked tap by tap with 237 lockup latches; sinks and gates kept on their side of wall macros (12 gates copied); 3883 + 2328 hold buffers; GRT 16.76% no overflow; DRT clean in 7 passes (151 min; 27.2 GB); sign-off fails electrical only (335.8 ps on one latched hop; scan_in[7] unbuffered); own insertion 304.1 ps misses 300 ps; port skew 35.1 ps; worst scan hop hold +11.4 ps FF
 multihost-3-eco,2026-12-22,commit 8b40a9b,ECO detailed route (stopped in its first pass),not timed,not timed,not timed,0,3872 at half of the first pass,38607,not measured,not measured,flow/eco.tcl on multihost-3: scan_in[7] port buffer; 3 slew buffers and 1 resize; 1 hold buffer; 11 nets unrouted; first start killed by the memory limit beside two sign-off runs; second start lost a pin access (DRT-1231) then rerouted widely and was stopped 13 min into the retry
+base-15,2026-12-22,RTL f3f7bce; flow ce131e3,6 final and GDS; whole sign-off run,157.1,0,5.0,0,0,38607,52.7,57670,base rebuilt by make signoff from an empty build folder beside multihost-4; same hold buffers (2699 + 2232) and GRT 14.62% as base-14; DRT clean (43 min; 24.9 GB); own scripts pass; SIGNOFF PASS with all 20 recorded figures equal
+multihost-4,2026-12-22,patches of commit d2d1c3b on RTL f3f7bce; flow ce131e3,6 final and GDS; whole sign-off run,93.3,0,7.7,0,0,38607,55.5,64824,make signoff from an empty build folder (2 h 50 min; peak 28.2 GB); 2 tree delay buffers trimmed; macro clocks from the busiest write-gate copy; 147 x3 lockups; 9 scan inputs buffered; 2389 + 2236 hold buffers; GRT 16.72%; DRT clean in 5 passes (56 min; 27.6 GB); own insertion 265.9 ps and port skew 24.9 ps; worst data pin 294.1 ps; scan hop +10.8 ps FF; sign-off failed only on a stale electrical pending row (removed)

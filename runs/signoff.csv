@@ -22,16 +22,16 @@ kittiwake_multihost,bench_lookups_per_cycle,1
 kittiwake_multihost,bench_redirect_latency_cycles,4
 kittiwake_multihost,bench_scan_bank_lookups_per_cycle,0.444
 kittiwake_multihost,bench_single_bank_lookups_per_cycle,0.472
-kittiwake_multihost,cell_area_um2,9518.55
+kittiwake_multihost,cell_area_um2,9403.85
 kittiwake_multihost,core_area_um2,38607.3
 kittiwake_multihost,die_area_um2,40826.9
 kittiwake_multihost,excepted_endpoints,604
 kittiwake_multihost,exceptions,8
-kittiwake_multihost,hold_slack_ns,0.006457
+kittiwake_multihost,hold_slack_ns,0.007699
 kittiwake_multihost,max_delays_ns,1.25
 kittiwake_multihost,period_ns,1.25
-kittiwake_multihost,power_mw,76.868
-kittiwake_multihost,setup_slack_ns,0.066808
+kittiwake_multihost,power_mw,76.7927
+kittiwake_multihost,setup_slack_ns,0.093348
 kittiwake_multihost,synth_cells,59230
 kittiwake_multihost,timed_endpoints,47418
-kittiwake_multihost,wire_length_um,460501
+kittiwake_multihost,wire_length_um,459324

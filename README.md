@@ -70,9 +70,9 @@ Still listed:
   longer after 13 write hits, which the interface allows) and bit 18 of the ERRORS counter (262,144 errored
   completions). Registers that flat synthesis merges (each bank's copy of the broadcast request) are listed for the
   rtl check as retimed, so the floorplan's per-bank input registers are one register in the layout.
-- `make signoff` as one command from an empty build folder has not been run on this machine. Run base-14 ran the same
-  rules in two commands (`make gds`, then `make signoff-one`). The target now runs both revisions' flows side by side
-  and lets their detailed routes take turns on a lock, since two at once need more memory than the machine has.
+- `make signoff` as one command from an empty build folder ran once, at commit ce131e3 (runs base-15 and multihost-4):
+  2 h 50 min on 15 cores with a peak of 28.2 GB. The base repeated run base-14 and passed; the revision failed only on
+  a pending row under which nothing failed any more, which was then removed.
 
 Review row S-13 is covered for HOT_THRESHOLD during a scan (run `hotlist`) and for MIGRATE_THRESHOLD and
 DENSE_THRESHOLD written during a drain (run `drain_thresholds`, in the base bench and the revision's, commit d2d1c3b).
@@ -90,36 +90,32 @@ limits and adds a `[frozen]` table against the base's final database (ports, pin
 
 ![Routed layout of the multi-host revision](doc/kittiwake_multihost_routed.png)
 
-The revision's last full run is multihost-3 (runs/multihost_3.rst). It keeps the base's outline, pins, macro columns
-and grid, and the revision's configuration (`flow/multihost.mk`) switches on three flow settings that the base does
-not take: flop outputs over 50 um drive through a buffer, the scan chains are walked tap by tap with a lockup latch on
-every hop between two taps' trees, and no clock tree crosses a macro that spans the core (the heap's register-file
-column above all). The sign-off command passes every check on its routed database but one, electrical: two pins on
-one lockup latch's 93 um hop reach 335.8 ps, and `scan_in[7]` has no buffer. Both are new with this run. The scripted
-ECO (`make eco`) buffers both, but its detailed route rerouted far more than the nets it changed and was stopped
-before it ended, so the fix is left to the next run of the flow. The project's clock report still misses its insertion target, at
-304.1 ps against 300 ps (`signoff/pending`; the requirements set no insertion bound). The revision is therefore not
-signed off at this commit; run multihost-2's database, which passed every check of the sign-off command, is the one
-that release 1.0 signed off.
+The revision's last full run is multihost-4 (runs/multihost_4.rst), built by `make signoff` from an empty build
+folder. It keeps the base's outline, pins, macro columns and grid, and the revision's configuration
+(`flow/multihost.mk`) switches on flow settings that the base does not take: flop outputs over 50 um drive through a
+buffer, the scan chains are walked tap by tap with a lockup latch on every hop between two taps' trees (the x3 latch
+over 50 um), every scan input is buffered at its pin, no clock tree crosses a macro that spans the core, and the tree
+builder's delay buffers that leave a branch later than the rest are taken out again. The sign-off command passes every
+check on its routed database, and the project's own scripts pass on it. The revision is **signed off** at this
+commit.
 
 | Target (revision) | Limit | Measured | Source |
 |---|---|---|---|
-| Cells | about 52,000 | 53,458 by sign-off's count, 66,407 placed | signoff size and placement, run multihost-3 |
-| Utilization after routing (own script) | about 55% (the plan's estimate was about 52% from the scan netlist) | 55.8% | `scripts/check_floorplan.tcl`, run multihost-3 |
-| Pins and outline | the base's | same positions, order, shapes and outline (266 pins) | `make pin-check` and signoff frozen, run multihost-3 against base-14 |
-| Setup / hold | at least 0 | +66.8 ps / +6.5 ps (FF) | signoff slack, run multihost-3 |
-| Reserve groups (write-back, bypass to candidate, sift hand-off, level write) | at least 0 | 149.3, 79.7, 305.2 and 92.4 ps | `scripts/reserve_report.tcl` with `RESERVE_PS=0`, run multihost-3 |
-| Worst scan hop hold, shift mode at FF | recorded | +11.4 ps (237 lockup latches between taps' trees) | `scripts/scan_hold_report.tcl`, run multihost-3 |
-| Static IR drop | at most 3% | VDD 1.96% | signoff ir, run multihost-3 |
-| Clock slew | 60 ps at TT | 23.1 ps | signoff clocks, run multihost-3 |
-| Data slew | the SDC's 320 ps, with at least 16 ps to spare | 335.8 ps on one latched scan hop, 2 pins over (fails) | signoff electrical, run multihost-3 |
-| Port buffers | a buffer on every port | `scan_in[7]` has none (fails) | signoff electrical, run multihost-3 |
-| Insertion / port-register skew | under 300 ps / 62.5 ps | 304.1 ps (misses) / 35.1 ps | `scripts/clock_report.tcl`, run multihost-3 |
-| SLVT share | at most 28% | 13.2% of 66,407 cells | `scripts/check_floorplan.tcl`, run multihost-3 |
-| Power at the workload | recorded | 76.9 mW at 800 MHz | signoff power, run multihost-3 |
-| Bench | every run passes, 0.9 lookups per cycle, redirect in 4 cycles | 16 items pass (the revision's twelve runs) | signoff bench, run multihost-3 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 20 (survivors: the epoch step, the line-cache reservation and a high counter bit, as in the base) | signoff mutants, run multihost-3 |
-| Line / branch coverage | 90% / 90% | 98.9% / 98.0% | signoff coverage, run multihost-3 |
+| Cells | about 52,000 | 53,458 by sign-off's count, 64,824 placed | signoff size and placement, run multihost-4 |
+| Utilization after routing (own script) | about 55% (the plan's estimate was about 52% from the scan netlist) | 55.5% | `scripts/check_floorplan.tcl`, run multihost-4 |
+| Pins and outline | the base's | same positions, order, shapes and outline (266 pins) | `make pin-check` and signoff frozen, run multihost-4 against base-15 |
+| Setup / hold | at least 0 | +93.3 ps / +7.7 ps (FF) | signoff slack, run multihost-4 |
+| Reserve groups (write-back, bypass to candidate, sift hand-off, level write) | at least 0 | 185.0, 104.1, 315.8 and 100.0 ps | `scripts/reserve_report.tcl` with `RESERVE_PS=0`, run multihost-4 |
+| Worst scan hop hold, shift mode at FF | recorded | +10.8 ps (237 lockup latches between taps' trees) | `scripts/scan_hold_report.tcl`, run multihost-4 |
+| Static IR drop | at most 3% | VDD 1.96%, VSS 1.50% | signoff ir, run multihost-4 |
+| Clock slew | 60 ps at TT | 27.4 ps | signoff clocks, run multihost-4 |
+| Data slew and port buffers | the SDC's 320 ps, with at least 16 ps to spare; a buffer on every port | every port buffered; worst pin 294.1 ps at SS, 25.9 ps inside | signoff electrical, run multihost-4 |
+| Insertion / port-register skew | under 300 ps / 62.5 ps | 265.9 ps / 24.9 ps at SS with the routed SPEF | `scripts/clock_report.tcl`, run multihost-4 |
+| SLVT share | at most 28% | 13.5% of 64,824 cells | `scripts/check_floorplan.tcl`, run multihost-4 |
+| Power at the workload | recorded | 76.8 mW at 800 MHz | signoff power, run multihost-4 |
+| Bench | every run passes, 0.9 lookups per cycle, redirect in 4 cycles | 16 items pass (the revision's twelve runs) | signoff bench, run multihost-4 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 20 (survivors: the epoch step, the line-cache reservation and a high counter bit, as in the base) | signoff mutants, run multihost-4 |
+| Line / branch coverage | 90% / 90% | 98.9% / 98.0% | signoff coverage, run multihost-4 |
 
 ## Release 1.0
 
@@ -145,24 +141,27 @@ The targets against measured results are in the two tables above, each figure na
 
 Release 1.1 is not complete at this commit. What stands:
 
-- The base is unchanged (run base-14's database). The clock-tree and scan-stitch scripts were reorganized for the
-  revision's settings (`flow/clock_taps.tcl`), with every new branch off for the base, so the base's stamps changed
-  and `make` would rebuild it. That rebuild is expected to repeat base-14's database and was not run. `signoff run signoff/kittiwake.toml -D variant=base --release` with
-  this release's bench, at commit 93adc7e: `SIGNOFF PASS kittiwake: 29 passed; not applicable: frozen, antenna,
-  rebuilt, levels, faults`. Its data slew keeps 25.2 ps to spare and its worst scan hop +10.6 ps at FF (run base-14).
-- Hand-off views of both revisions are built and read back (`make views-check`, `make multihost-views-check`; see the
-  integration notes, section Hand-off views). Pins, the abstract and models in a top, both modes' SDC and both corners'
-  SPEF pass. The slow model fails against the block's own port timing on every interface, because
-  `write_timing_model` leaves out the block's derates and writes no early clock-to-output arc, so the chip must time
-  the block flat until the models are fixed.
+- `make signoff` from an empty build folder, as one command, at commit ce131e3: 2 h 50 min on this machine (15
+  cores, 47 GB), peak 28.2 GB in the revision's detailed route (runs/multihost_4.rst). The base (run base-15)
+  repeated run base-14's figures and gave `SIGNOFF PASS kittiwake: 29 passed`; the revision (run multihost-4) passed
+  every check but a stale pending row, since removed. The own scripts passed on both final databases.
+- The revision's clock insertion is 265.9 ps at SS (run multihost-4; 304.1 ps in multihost-3), its worst data pin
+  294.1 ps (25.9 ps inside 320 ps; the base's 294.8 ps, 25.2 ps inside), and its worst scan hop +10.8 ps at FF with
+  237 lockup latches; the hold buffers of the tree stage fell from 3,883 to 2,389.
+- Hand-off views of both revisions were built and read back from runs base-14 and multihost-2 and -3 (`make
+  views-check`, `make multihost-views-check`; see the integration notes, section Hand-off views). Pins, the abstract
+  and models in a top, both modes' SDC and both corners' SPEF pass. The slow model fails against the block's own port
+  timing on every interface, because `write_timing_model` leaves out the block's derates and writes no early
+  clock-to-output arc, so the chip must time the block flat until the models are fixed. The views of run
+  multihost-4's database have not been built.
 - The setup reserve report names its groups by what they measure and adds the bypass-to-candidate paths.
 - Review row S-13 has its run (`drain_thresholds`) in both benches.
-- The revision's run multihost-3 is described above. It closes the column crossings of the clock tree and the scan
-  hops between taps' trees without a latch, and leaves the insertion miss (304.1 ps) and a new electrical miss.
 
-Not done: `make signoff` as one command from an empty build folder. It needs about seven hours on this machine (see
-Using the repository), longer than a working session here, so it was not run; the Makefile now runs both flows side by
-side and orders their detailed routes on a lock.
+`signoff run signoff/kittiwake.toml -D variant=base --release` on run base-15's database: `SIGNOFF PASS kittiwake: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults`. The revision's release run on run multihost-4's
+database was started and had not ended at this commit, so the revision's release bars are not yet shown to pass.
+
+Not done: the views of run multihost-4's database, and the revision's release run.
 
 ## Using the repository
 
@@ -183,11 +182,11 @@ packages among them when they are missing.
 | `make views-check`, `make multihost-views-check`, `make test-views-check` | the views read back as the chip reads them, with `views_check.rpt` in the views folder, and the five broken views that the check must reject |
 | `make doc/kittiwake_routed.png` | the layout picture of the final database |
 
-Make `build/` a link to a folder outside the checkout to keep results between checkouts. `make signoff` has not been
-timed as one command on this machine (15 cores, 47 GB). The parts that were timed add up to about seven hours from a
-clean checkout: placement and the tree of both revisions side by side (about an hour), detailed routing one revision
-at a time on 8 threads (118 min for the base in run base-14 and 159 min for the revision in run multihost-2, up to
-28 GB each), the finish and GDS (about 15 minutes each) and the two whole sign-off runs (40 to 60 minutes each).
+Make `build/` a link to a folder outside the checkout to keep results between checkouts. `make signoff` from an empty
+build folder took 2 h 50 min on this machine (15 cores, 47 GB; run multihost-4): placement and the tree of both
+revisions side by side, detailed routing one revision at a time on 8 threads (43 min for the base, 56 min for the
+revision, up to 28 GB each), the base's sign-off run beside the revision's detailed route, then the revision's
+sign-off run (about 30 minutes).
 
 The project's own checks cover what `signoff` does not measure, and each has a case in `tests/cases/` that it must
 reject: `scripts/scan_flush.tcl` (a shift simulation through all nine chains), `scripts/four_state.tcl` (no control
