@@ -95,5 +95,5 @@ Open after this run:
 
 * The revision's hand-off views were not rebuilt from this database.
 * ``signoff run ... --release`` passed on base-15's database (``SIGNOFF PASS kittiwake: 29 passed``). The revision's
-  release run on this database was started after the pending row was removed and had not ended when this record was
-  written; it is not a pass.
+  release run on this database, after the pending row was removed: ``SIGNOFF PASS kittiwake_multihost: 30 passed;
+  not applicable: antenna, rebuilt, levels, faults``.

@@ -158,10 +158,11 @@ Release 1.1 is not complete at this commit. What stands:
 - Review row S-13 has its run (`drain_thresholds`) in both benches.
 
 `signoff run signoff/kittiwake.toml -D variant=base --release` on run base-15's database: `SIGNOFF PASS kittiwake: 29
-passed; not applicable: frozen, antenna, rebuilt, levels, faults`. The revision's release run on run multihost-4's
-database was started and had not ended at this commit, so the revision's release bars are not yet shown to pass.
+passed; not applicable: frozen, antenna, rebuilt, levels, faults`. `signoff run signoff/kittiwake_multihost.toml -D variant=multihost --release` on run multihost-4's
+database, with signoff/pending empty: `SIGNOFF PASS kittiwake_multihost: 30 passed; not applicable: antenna, rebuilt,
+levels, faults`.
 
-Not done: the views of run multihost-4's database, and the revision's release run.
+Not done: the views of run multihost-4's database.
 
 ## Using the repository
 
