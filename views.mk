@@ -43,18 +43,21 @@ $(VIEWS_OUT)/kittiwake_%.sdc: $(VIEWS_ROUTED) scripts/views.tcl constraints/%.sd
 	test -s $@
 
 # Timing models, one corner a session. The model's SDC is the functional mode without
-# its driving cells.
+# its driving cells, and the session reads derated copies of the corner's Liberty and of
+# the SPEF, written into the work folder.
 $(VIEWS_WORK)/model.sdc: constraints/kittiwake.sdc
 	@mkdir -p $(@D)
 	{ echo "set sdc_mode func"; grep -v "^set_driving_cell" $<; } > $@
 	! grep -q set_driving_cell $@
 
-$(VIEWS_OUT)/kittiwake_%.lib: $(VIEWS_ROUTED) scripts/views.tcl $(VIEWS_WORK)/model.sdc
+$(VIEWS_OUT)/kittiwake_%.lib: $(VIEWS_ROUTED) scripts/views.tcl scripts/derate_views.py $(VIEWS_WORK)/model.sdc
 	@mkdir -p $(VIEWS_OUT)
-	rm -f $@
+	rm -rf $@ $(VIEWS_WORK)/derated/$*
 	$(VIEWS_ORFS) run RUN_SCRIPT=scripts/views.tcl VIEWS_STEP=$* CORNERS=$* \
-		MODEL_SDC=$(abspath $(VIEWS_WORK)/model.sdc) RUN_LOG_NAME_STEM=model_$*
+		MODEL_SDC=$(abspath $(VIEWS_WORK)/model.sdc) MODEL_DERATED=$(abspath $(VIEWS_WORK)/derated) \
+		RUN_LOG_NAME_STEM=model_$*
 	test -s $@
+	rm -rf $(VIEWS_WORK)/derated/$*
 
 # Parasitics
 # The flow extracts once, with the platform's single rule set, and reads that SPEF at
@@ -74,7 +77,7 @@ $(VIEWS_OUT)/README: $(VIEWS_ROUTED)
 	@mkdir -p $(@D)
 	echo "Hand-off views of kittiwake, written from $(VIEWS_RESULTS)." > $@
 	echo "kittiwake_slow.spef and kittiwake_fast.spef are the same file, because both corners share one extraction (6_final.spef)." >> $@
-	echo "The Liberty models carry no OCV derate, because write_timing_model sets the derates aside, and their clock-to-output arcs give the latest arrival only." >> $@
+	echo "The Liberty models carry the block's OCV derates in their arcs, and their clock-to-output arcs give the latest arrival only." >> $@
 	echo "views_check.rpt, written by make views-check, compares them with the block's own timing." >> $@
 	echo "The integration notes describe each view in their section Hand-off views." >> $@
 
@@ -112,7 +115,7 @@ multihost-views-check:
 
 # The check must reject a LEF with obs_tag[3] moved, a model without cpl_error, a
 # functional SDC without ring_clk that names a missing register, a SPEF with one net
-# removed and another renamed, and a model whose rdr_valid arc is 100 ps early. Each
+# removed and another renamed, and a model whose rdr_valid arc is 150 ps early. Each
 # case runs only the steps that read its view.
 VIEWS_TESTS = build/views_tests
 VIEWS_TEST_RUN = $(VIEWS_ORFS) WORK_HOME=$(VIEWS_TESTS)/work run RUN_SCRIPT=scripts/views_check.tcl

@@ -7,9 +7,11 @@ set out $::env(VIEWS_DIR)
 set design $::env(DESIGN_NAME)
 
 # DESIGN AND LIBERTY
-# The session loads the corners in CORNERS.
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $results/6_final.odb
+# The session loads the corners in CORNERS, except for a timing model, below.
+if {$step ni {slow fast}} {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $results/6_final.odb
+}
 
 # NETLISTS AND ABSTRACT
 if {$step eq "layout"} {
@@ -20,11 +22,34 @@ if {$step eq "layout"} {
   exit
 }
 
-# PARASITICS
-# The routed SPEF is read for each corner.
-source $::env(PLATFORM_DIR)/setRC.tcl
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $results/6_final.spef
+# DERATED LIBERTY AND PARASITICS
+# write_timing_model sets the SDC's derates aside while it measures. A model's session
+# therefore reads copies of the corner's Liberty and of the SPEF scaled by the SDC's late
+# derates for max analysis and by its early ones for min, so that every arc carries them.
+if {$step in {slow fast}} {
+  if {[llength $::env(CORNERS)] != 1 || $step ne $::env(CORNERS)} {
+    utl::error FLW 951 "a timing model needs its own corner alone, not '$::env(CORNERS)'"
+  }
+  set libs $::env([string toupper $step]_LIB_FILES)
+  set derated $::env(MODEL_DERATED)/$step
+  foreach edge {late early} {
+    puts [exec python3 scripts/derate_views.py --sdc $::env(MODEL_SDC) --edge $edge \
+      --out $derated/$edge --spef $results/6_final.spef {*}$libs]
+  }
+  define_corners $step
+  foreach lib $libs {
+    set name [file tail [string map {.gz ""} $lib]]
+    read_liberty -corner $step -max $derated/late/$name
+    read_liberty -corner $step -min $derated/early/$name
+  }
+  read_db $results/6_final.odb
+  read_spef -corner $step -max $derated/late/6_final.spef
+  read_spef -corner $step -min $derated/early/6_final.spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $results/6_final.spef
+  }
 }
 set ::clock_tree_built 1
 
@@ -42,9 +67,6 @@ if {$step in {func shift}} {
 # TIMING MODEL OF ONE CORNER
 # The SDC here has no set_driving_cell, because write_timing_model would add the clock
 # port's driver to every arc. Source latency is zeroed, as it belongs to the chip clock.
-if {[llength $::env(CORNERS)] != 1 || $step ne $::env(CORNERS)} {
-  utl::error FLW 951 "a timing model needs its own corner alone, not '$::env(CORNERS)'"
-}
 source $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]

@@ -400,8 +400,8 @@ if {$step eq "top"} {
   }
 
   # CONSTRAINTS AT THE TOP
-  # The model carries no derate of its own, as write_timing_model sets the SDC's derates
-  # aside while it measures, so the block's own cell keeps a derate of 1.0 here.
+  # The model's arcs already carry the block's derates, from the derated Liberty and SPEF
+  # of its session, so the block's own cell keeps a derate of 1.0 here.
   set sdc [view_file VIEW_SDC kittiwake_func.sdc]
   set commands [sdc_commands $sdc]
   lassign [captured {
