@@ -12,7 +12,7 @@ VIEWS_ORFS = $(ORFS) WORK_HOME=$(VIEWS_WORK) FLOW_VARIANT=views NUM_CORES=$(VIEW
 VIEWS_ROUTED = $(addprefix $(VIEWS_RESULTS)/,6_final.gds 6_final.odb 6_final.spef scan_chains.txt)
 
 VIEW_FILES = $(addprefix $(VIEWS_OUT)/kittiwake,.gds .v _pg.v .lef _func.sdc _shift.sdc \
-	_slow.lib _fast.lib _slow.spef _fast.spef _pins.csv _scan_chains.txt) $(VIEWS_OUT)/README
+	_slow.lib _fast.lib _slow_early.lib _fast_early.lib _slow.spef _fast.spef _pins.csv _scan_chains.txt) $(VIEWS_OUT)/README
 .PHONY: views
 views: $(VIEW_FILES)
 
@@ -50,14 +50,27 @@ $(VIEWS_WORK)/model.sdc: constraints/kittiwake.sdc
 	{ echo "set sdc_mode func"; grep -v "^set_driving_cell" $<; } > $@
 	! grep -q set_driving_cell $@
 
-$(VIEWS_OUT)/kittiwake_%.lib: $(VIEWS_ROUTED) scripts/views.tcl scripts/derate_views.py $(VIEWS_WORK)/model.sdc
+# A first session measures the block's arrivals at its outputs on the plain corner with
+# the SDC's derates. The model's session then writes the corner's model, whose
+# clock-to-output arcs give the latest arrival, and its early copy for min analysis,
+# whose arcs scripts/early_model.py moves to the earliest of those arrivals.
+MODELS = $(addprefix $(VIEWS_OUT)/kittiwake_,slow.lib fast.lib)
+$(MODELS): $(VIEWS_OUT)/kittiwake_%.lib: $(VIEWS_ROUTED) scripts/views.tcl scripts/derate_views.py \
+		scripts/early_model.py $(VIEWS_WORK)/model.sdc
 	@mkdir -p $(VIEWS_OUT)
-	rm -rf $@ $(VIEWS_WORK)/derated/$*
+	rm -rf $@ $(VIEWS_OUT)/kittiwake_$*_early.lib $(VIEWS_WORK)/derated/$* $(VIEWS_WORK)/model_$*_arrivals.txt
+	$(VIEWS_ORFS) run RUN_SCRIPT=scripts/views.tcl VIEWS_STEP=arrivals CORNERS=$* \
+		MODEL_SDC=$(abspath $(VIEWS_WORK)/model.sdc) \
+		MODEL_ARRIVALS=$(abspath $(VIEWS_WORK)/model_$*_arrivals.txt) RUN_LOG_NAME_STEM=arrivals_$*
+	test -s $(VIEWS_WORK)/model_$*_arrivals.txt
 	$(VIEWS_ORFS) run RUN_SCRIPT=scripts/views.tcl VIEWS_STEP=$* CORNERS=$* \
 		MODEL_SDC=$(abspath $(VIEWS_WORK)/model.sdc) MODEL_DERATED=$(abspath $(VIEWS_WORK)/derated) \
-		RUN_LOG_NAME_STEM=model_$*
-	test -s $@
+		MODEL_ARRIVALS=$(abspath $(VIEWS_WORK)/model_$*_arrivals.txt) RUN_LOG_NAME_STEM=model_$*
+	test -s $@ && test -s $(VIEWS_OUT)/kittiwake_$*_early.lib
 	rm -rf $(VIEWS_WORK)/derated/$*
+
+$(addprefix $(VIEWS_OUT)/kittiwake_,slow_early.lib fast_early.lib): $(VIEWS_OUT)/kittiwake_%_early.lib: $(VIEWS_OUT)/kittiwake_%.lib
+	test -s $@
 
 # Parasitics
 # The flow extracts once, with the platform's single rule set, and reads that SPEF at
@@ -77,15 +90,15 @@ $(VIEWS_OUT)/README: $(VIEWS_ROUTED)
 	@mkdir -p $(@D)
 	echo "Hand-off views of kittiwake, written from $(VIEWS_RESULTS)." > $@
 	echo "kittiwake_slow.spef and kittiwake_fast.spef are the same file, because both corners share one extraction (6_final.spef)." >> $@
-	echo "The Liberty models carry the block's OCV derates in their arcs, and their clock-to-output arcs give the latest arrival only." >> $@
+	echo "The Liberty models carry the block's OCV derates in their arcs. kittiwake_CORNER.lib gives the latest clock-to-output arrival, for max analysis, and kittiwake_CORNER_early.lib the earliest, for min analysis (read_liberty -max and -min), whose arcs give the block's earliest arrival at the SDC's load." >> $@
 	echo "views_check.rpt, written by make views-check, compares them with the block's own timing." >> $@
 	echo "The integration notes describe each view in their section Hand-off views." >> $@
 
 # READ-BACK CHECK
 # The views are read back as the chip team reads them: the abstract and each model in
 # a small top, each mode's SDC and each corner's SPEF against the netlist, the pins
-# against doc/kittiwake_pins.csv, and the slow model's port timing against the block's
-# own. It reads the views folder as make views left it and builds nothing. Every step
+# against doc/kittiwake_pins.csv, and each corner's port timing through its model and
+# early model against the block's own. It reads the views folder as make views left it and builds nothing. Every step
 # runs even when an earlier one failed, and views_check.rpt in the views folder gives
 # the outcome.
 VIEWS_CHECK = $(VIEWS_WORK)/check
@@ -102,7 +115,8 @@ views-check:
 	-$(VIEWS_CHECK_RUN) VIEWS_CHECK_STEP=shift CORNERS=slow RUN_LOG_NAME_STEM=check_shift
 	-$(VIEWS_CHECK_RUN) VIEWS_CHECK_STEP=spef CORNERS=slow RUN_LOG_NAME_STEM=check_spef_slow
 	-$(VIEWS_CHECK_RUN) VIEWS_CHECK_STEP=spef CORNERS=fast RUN_LOG_NAME_STEM=check_spef_fast
-	-$(VIEWS_CHECK_RUN) VIEWS_CHECK_STEP=ports CORNERS=slow RUN_LOG_NAME_STEM=check_ports
+	-$(VIEWS_CHECK_RUN) VIEWS_CHECK_STEP=ports CORNERS=slow RUN_LOG_NAME_STEM=check_ports_slow
+	-$(VIEWS_CHECK_RUN) VIEWS_CHECK_STEP=ports CORNERS=fast RUN_LOG_NAME_STEM=check_ports_fast
 	VIEWS_DIR=$(VIEWS_OUT) VIEWS_CHECK_DIR=$(VIEWS_CHECK) VIEWS_RESULTS=$(VIEWS_RESULTS) \
 		VIEWS_LOGS=$(VIEWS_WORK)/logs/asap7/kittiwake/views \
 		ODB_SHA=$$(sha256sum $(VIEWS_RESULTS)/6_final.odb | cut -c1-12) \
@@ -115,8 +129,9 @@ multihost-views-check:
 
 # The check must reject a LEF with obs_tag[3] moved, a model without cpl_error, a
 # functional SDC without ring_clk that names a missing register, a SPEF with one net
-# removed and another renamed, and a model whose rdr_valid arc is 150 ps early. Each
-# case runs only the steps that read its view.
+# removed and another renamed, a model whose rdr_valid arc is 150 ps early, and an early
+# model whose rdr_valid arc is 150 ps late; and scripts/early_model.py must refuse
+# arrivals without rdr_valid. Each case runs only the steps that read its view.
 VIEWS_TESTS = build/views_tests
 VIEWS_TEST_RUN = $(VIEWS_ORFS) WORK_HOME=$(VIEWS_TESTS)/work run RUN_SCRIPT=scripts/views_check.tcl
 test-views-check:
@@ -158,4 +173,19 @@ test-views-check:
 		VIEWS_CHECK_DIR=$(abspath $(VIEWS_TESTS)/cases/model_early) RUN_LOG_NAME_STEM=model_early_top
 	$(VIEWS_TEST_RUN) VIEWS_CHECK_STEP=ports CORNERS=slow \
 		VIEWS_CHECK_DIR=$(abspath $(VIEWS_TESTS)/cases/model_early) RUN_LOG_NAME_STEM=model_early_ports
-	grep "FAIL redirect output, latest: .*, most +1[0-9][0-9].[0-9] ps at rdr_valid" $(VIEWS_TESTS)/cases/model_early/ports.txt
+	grep "FAIL redirect output, latest: .*, most +1[0-9][0-9].[0-9] ps at rdr_valid" $(VIEWS_TESTS)/cases/model_early/ports_slow.txt
+
+	VIEW=$(VIEWS_OUT)/kittiwake_slow_early.lib BAD_VIEW=$(VIEWS_TESTS)/cases/early_model_late.lib SHIFT=150 \
+		openroad -no_splash -exit tests/cases/views_model_early.tcl
+	$(VIEWS_TEST_RUN) VIEWS_CHECK_STEP=top CORNERS=slow VIEW_EARLY_LIB=$(abspath $(VIEWS_TESTS)/cases/early_model_late.lib) \
+		VIEWS_CHECK_DIR=$(abspath $(VIEWS_TESTS)/cases/early_model_late) RUN_LOG_NAME_STEM=early_model_late_top
+	$(VIEWS_TEST_RUN) VIEWS_CHECK_STEP=ports CORNERS=slow \
+		VIEWS_CHECK_DIR=$(abspath $(VIEWS_TESTS)/cases/early_model_late) RUN_LOG_NAME_STEM=early_model_late_ports
+	grep "FAIL redirect output, earliest: .*, most +1[0-9][0-9].[0-9] ps at rdr_valid" $(VIEWS_TESTS)/cases/early_model_late/ports_slow.txt
+
+	grep -v "^rdr_valid " $(VIEWS_WORK)/model_slow_arrivals.txt > $(VIEWS_TESTS)/cases/arrivals_missing.txt
+	cp $(VIEWS_OUT)/kittiwake_slow.lib $(VIEWS_TESTS)/cases/arrivals_missing.lib
+	! $(PYTHON) scripts/early_model.py --model $(VIEWS_TESTS)/cases/arrivals_missing.lib \
+		--arrivals $(VIEWS_TESTS)/cases/arrivals_missing.txt --early $(VIEWS_TESTS)/cases/arrivals_missing_early.lib \
+		> $(VIEWS_TESTS)/cases/arrivals_missing.log 2>&1
+	grep "no arrivals measured for rdr_valid core_clk rise" $(VIEWS_TESTS)/cases/arrivals_missing.log

@@ -64,6 +64,39 @@ if {$step in {func shift}} {
   exit
 }
 
+# ARRIVALS AT THE OUTPUTS
+# The model's SDC on the plain corner, for each output, clock and edge: the latest and
+# the earliest arrival (ps) and the SDC's load on the port (fF).
+if {$step eq "arrivals"} {
+  source $::env(MODEL_SDC)
+  set_propagated_clock [all_clocks]
+  set_clock_latency -source 0 [all_clocks]
+  set handle [open $::env(MODEL_ARRIVALS) w]
+  puts $handle "# port clock edge latest earliest (ps) load (fF), corner $::env(CORNERS), from $results/6_final.odb"
+  foreach port [lsort -dictionary [lmap port [all_outputs] {get_full_name $port}]] {
+    set load [format %.4f [expr {[sta::port_ext_pin_cap [get_ports $port] max] * 1e15}]]
+    foreach clock [all_clocks] {
+      foreach edge {rise fall} {
+        # A path end lives only until the next search, so each arrival is read at once.
+        set arrivals {}
+        foreach side {max min} {
+          set end [lindex [find_timing_paths -from $clock -${edge}_to [get_ports $port] -path_delay $side] 0]
+          if {$end ne ""} {
+            lappend arrivals [format %.4f [expr {[$end data_arrival_time] * 1e12}]]
+          }
+        }
+        if {![llength $arrivals]} continue
+        if {[llength $arrivals] != 2} {
+          utl::error FLW 954 "$port from [get_name $clock] $edge: only one of the latest and earliest arrivals is timed"
+        }
+        puts $handle "$port [get_name $clock] $edge [join $arrivals] $load"
+      }
+    }
+  }
+  close $handle
+  exit
+}
+
 # TIMING MODEL OF ONE CORNER
 # The SDC here has no set_driving_cell, because write_timing_model would add the clock
 # port's driver to every arc. Source latency is zeroed, as it belongs to the chip clock.
@@ -98,3 +131,13 @@ regsub {nom_voltage\s*:\s*[0-9.]+\s*;\n} $text "&$voltage_maps" text
 set handle [open $model w]
 puts -nonewline $handle $text
 close $handle
+
+# EARLY COPY FOR MIN ANALYSIS
+# write_timing_model gives each clock-to-output arc the latest arrival at the output,
+# which a top would also use for hold. The arrivals session has measured, for each
+# output, clock and edge, the latest and the earliest arrival as sign-off times the
+# block: the corner's own Liberty and SPEF with the SDC's derates and load.
+# scripts/early_model.py writes the early copy, whose clock-to-output tables give the
+# earliest arrival at that load, and which the chip reads with read_liberty -min.
+puts [exec python3 scripts/early_model.py --model $model --arrivals $::env(MODEL_ARRIVALS) \
+  --early $out/${design}_${step}_early.lib]

@@ -6,7 +6,7 @@ set views $::env(VIEWS_DIR)
 set work $::env(VIEWS_CHECK_DIR)
 set design $::env(DESIGN_NAME)
 set corner [lindex $::env(CORNERS) 0]
-set result_name [expr {$step in {top spef} ? "${step}_$corner" : $step}]
+set result_name [expr {$step in {top spef ports} ? "${step}_$corner" : $step}]
 file mkdir $work
 
 # RESULTS
@@ -252,20 +252,48 @@ proc port_timing {clocks} {
 }
 
 # ABSTRACT AND MODEL OF ONE CORNER
+# A Liberty cell's signal pins with their directions, and its supply pins
+proc lib_cell_pins {cell} {
+  set pins {}
+  set supplies {}
+  set ports [$cell liberty_port_iterator]
+  while {[$ports has_next]} {
+    set port [$ports next]
+    if {[$port is_bus]} {
+      set members [$port member_iterator]
+      while {[$members has_next]} {
+        set bit [$members next]
+        dict set pins [get_name $bit] [get_property $bit direction]
+      }
+      $members finish
+    } elseif {[get_property $port direction] in {power ground}} {
+      lappend supplies [get_name $port]
+    } else {
+      dict set pins [get_name $port] [get_property $port direction]
+    }
+  }
+  $ports finish
+  return [list $pins $supplies]
+}
+
 if {$step eq "top"} {
   set lef [view_file VIEW_LEF kittiwake.lef]
   set liberty [view_file VIEW_LIB kittiwake_$corner.lib]
-  if {![file exists $liberty]} {
-    fail "no view at $liberty"
-    finish
+  set early [view_file VIEW_EARLY_LIB kittiwake_${corner}_early.lib]
+  foreach file [list $liberty $early] {
+    if {![file exists $file]} {
+      fail "no view at $file"
+      finish
+    }
   }
 
   set master [read_abstract $lef]
   set lef_pins [lef_pins $master]
 
   # LIBERTY
+  # The model for max analysis, and its early copy for min analysis, as the chip reads them
   read_corner_liberty $corner
-  lassign [captured {read_liberty $liberty}] code message lines
+  lassign [captured {read_liberty -max $liberty}] code message lines
   judge "model [file tail $liberty]" $code $message $lines
   set cells [get_lib_cells -quiet */$design]
   if {[llength $cells] != 1} {
@@ -273,25 +301,21 @@ if {$step eq "top"} {
     finish
   }
   set library [get_name [[lindex $cells 0] liberty_library]]
-  set lib_pins {}
-  set lib_supplies {}
-  set ports [[lindex $cells 0] liberty_port_iterator]
-  while {[$ports has_next]} {
-    set port [$ports next]
-    if {[$port is_bus]} {
-      set members [$port member_iterator]
-      while {[$members has_next]} {
-        set bit [$members next]
-        dict set lib_pins [get_name $bit] [get_property $bit direction]
-      }
-      $members finish
-    } elseif {[get_property $port direction] in {power ground}} {
-      lappend lib_supplies [get_name $port]
-    } else {
-      dict set lib_pins [get_name $port] [get_property $port direction]
-    }
+  lassign [lib_cell_pins [lindex $cells 0]] lib_pins lib_supplies
+  lassign [captured {read_liberty -min $early}] code message lines
+  judge "early model [file tail $early]" $code $message $lines
+  set early_cells [lmap cell [get_lib_cells -quiet */$design] {
+    expr {[get_name [$cell liberty_library]] eq $library ? [continue] : $cell}
+  }]
+  if {[llength $early_cells] != 1} {
+    fail "[file tail $early] gives [llength $early_cells] cells named $design in a library of its own"
+    finish
   }
-  $ports finish
+  if {[lib_cell_pins [lindex $early_cells 0]] ne [list $lib_pins $lib_supplies]} {
+    fail "[file tail $early] and [file tail $liberty] differ in their pins"
+  } else {
+    pass "[file tail $early]: the same pins as [file tail $liberty], in library [get_name [[lindex $early_cells 0] liberty_library]]"
+  }
 
   # Clock-tree paths
   # The top balances its clock against these, so each clock pin must have both.
@@ -401,16 +425,17 @@ if {$step eq "top"} {
 
   # CONSTRAINTS AT THE TOP
   # The model's arcs already carry the block's derates, from the derated Liberty and SPEF
-  # of its session, so the block's own cell keeps a derate of 1.0 here.
+  # of its session, so the block's own cells, late and early, keep a derate of 1.0 here.
   set sdc [view_file VIEW_SDC kittiwake_func.sdc]
   set commands [sdc_commands $sdc]
   lassign [captured {
     constrain_ports $commands {create_clock set_clock_uncertainty set_propagated_clock set_max_delay set_false_path
       set_load set_driving_cell set_case_analysis set_timing_derate}
-    set cell [get_lib_cells $library/$design]
-    foreach type {-cell_delay -cell_check} {
-      set_timing_derate $type -early 1.0 $cell
-      set_timing_derate $type -late 1.0 $cell
+    foreach cell [list [get_lib_cells $library/$design] {*}$early_cells] {
+      foreach type {-cell_delay -cell_check} {
+        set_timing_derate $type -early 1.0 $cell
+        set_timing_derate $type -late 1.0 $cell
+      }
     }
   }] code message lines
   if {[judge "top constraints from [file tail $sdc]" $code $message $lines]} {
@@ -431,14 +456,12 @@ if {$step eq "top"} {
   }
 
   # Port timing of the model, for the comparison with the block
-  if {$corner eq "slow"} {
-    set handle [open $work/model_ports.txt w]
-    dict for {port row} [port_timing [port_clocks $commands]] {
-      puts $handle "$port $row"
-    }
-    close $handle
-    note "model port timing written for the comparison"
+  set handle [open $work/model_ports_$corner.txt w]
+  dict for {port row} [port_timing [port_clocks $commands]] {
+    puts $handle "$port $row"
   }
+  close $handle
+  note "model port timing written for the comparison"
   finish
 }
 
@@ -669,12 +692,12 @@ if {$step eq "spef"} {
 }
 
 # BLOCK PORT TIMING AGAINST THE MODEL
-# The routed netlist with its SPEF and the functional SDC at the slow corner, with
-# the same zero port delays as the model at the top.
+# The routed netlist with its SPEF and the functional SDC at the corner, with the same
+# zero port delays as the model at the top.
 if {$step eq "ports"} {
   set sdc [view_file VIEW_SDC kittiwake_func.sdc]
-  set spef [view_file VIEW_SPEF kittiwake_slow.spef]
-  set model_file $work/model_ports.txt
+  set spef [view_file VIEW_SPEF kittiwake_$corner.spef]
+  set model_file $work/model_ports_$corner.txt
   foreach file [list $sdc $spef $model_file] {
     if {![file exists $file]} {
       fail "no file at $file"
@@ -682,7 +705,7 @@ if {$step eq "ports"} {
     }
   }
   read_platform_lefs
-  read_corner_liberty slow
+  read_corner_liberty $corner
   read_view_netlist
   read_spef $spef
   set commands [sdc_commands $sdc]
@@ -712,7 +735,7 @@ if {$step eq "ports"} {
   # At most 5 ps of optimism at any port, room for the model's scalar checks and
   # load tables
   set limit 5.0
-  set details [open $work/ports_detail.txt w]
+  set details [open $work/ports_detail_$corner.txt w]
   set block_rows_left $block_rows
   set kinds {setup hold late early}
   set titles {{input setup} {input hold} {output, latest} {output, earliest}}
@@ -776,7 +799,7 @@ if {$step eq "ports"} {
   foreach port $missing {
     fail "$port is timed in the model only"
   }
-  note "differences of every port in [file join $work ports_detail.txt]"
+  note "differences of every port in [file join $work ports_detail_$corner.txt]"
   finish
 }
 

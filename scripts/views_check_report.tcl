@@ -14,8 +14,10 @@ if {$::env(ODB_SHA) eq ""} {
 # A view that make did not build is listed with the first error of its session.
 line
 line "VIEWS"
-set sessions {.v layout _pg.v layout .lef layout _func.sdc sdc_func _shift.sdc sdc_shift _slow.lib model_slow _fast.lib model_fast}
-foreach suffix {.gds .v _pg.v .lef _func.sdc _shift.sdc _slow.lib _fast.lib _slow.spef _fast.spef _pins.csv _scan_chains.txt} {
+set sessions {.v layout _pg.v layout .lef layout _func.sdc sdc_func _shift.sdc sdc_shift _slow.lib model_slow
+  _fast.lib model_fast _slow_early.lib model_slow _fast_early.lib model_fast}
+foreach suffix {.gds .v _pg.v .lef _func.sdc _shift.sdc _slow.lib _fast.lib _slow_early.lib _fast_early.lib _slow.spef
+    _fast.spef _pins.csv _scan_chains.txt} {
   set file kittiwake$suffix
   if {[file exists $views/$file] && [file size $views/$file] > 0} {
     line [format "  %-26s %d bytes" $file [file size $views/$file]]
@@ -46,7 +48,8 @@ set steps {
   shift "SHIFT MODE SDC ON THE NETLIST"
   spef_slow "SLOW CORNER SPEF ON THE NETLIST"
   spef_fast "FAST CORNER SPEF ON THE NETLIST"
-  ports "SLOW MODEL AGAINST THE BLOCK'S OWN PORT TIMING"
+  ports_slow "SLOW MODELS AGAINST THE BLOCK'S OWN PORT TIMING"
+  ports_fast "FAST MODELS AGAINST THE BLOCK'S OWN PORT TIMING"
 }
 dict for {step title} $steps {
   line

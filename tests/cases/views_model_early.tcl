@@ -2,7 +2,9 @@ set handle [open $::env(VIEW)]
 set lines [split [read $handle] \n]
 close $handle
 
-# rdr_valid's clock-to-output arc in the model comes 150 ps early
+# rdr_valid's clock-to-output arc in the model moves by SHIFT ps: 150 ps early unless
+# SHIFT gives another figure, such as 150 ps late in the early model.
+set shift [expr {[info exists ::env(SHIFT)] ? $::env(SHIFT) : -150.0}]
 set pin ""
 set table ""
 set changed 0
@@ -12,7 +14,7 @@ foreach line $lines {
     set table ""
   } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)} $line -> table]} {
   } elseif {$pin eq "rdr_valid" && $table in {cell_rise cell_fall} && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> lead values tail]} {
-    set values [join [lmap value [split $values ,] {format %.5f [expr {[string trim $value] - 150.0}]}] ,]
+    set values [join [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $shift}]}] ,]
     set line "$lead$values$tail"
     incr changed
   }
