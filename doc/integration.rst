@@ -267,12 +267,15 @@ own under the views folder.
      - The port delays refer to the clock pin of one register inside the block, the one nearest the mean clock arrival
        at both corners. The files therefore fit this netlist only.
    * - timing model
-     - ``kittiwake_slow.lib``, ``kittiwake_fast.lib``
-     - ``write_timing_model`` in functional mode, one openroad session a corner, with only that corner's Liberty and
-       the SPEF loaded, then VDD and VSS rewritten as pg_pins
+     - ``kittiwake_slow.lib``, ``kittiwake_fast.lib``, and for min analysis ``kittiwake_slow_early.lib``,
+       ``kittiwake_fast_early.lib``
+     - ``write_timing_model`` in functional mode, one openroad session a corner, with derated copies of that corner's
+       Liberty and of the SPEF loaded, then VDD and VSS rewritten as pg_pins; the early copy by
+       ``scripts/early_model.py`` in the same session
      - Slow is the kit's WC set (SS, 0.63 V, 100 C) and fast its BC set (FF, 0.77 V, 0 C). The SRAM and register-file
-       views are typical only at both corners, so every arc that passes a macro is an estimate. See Timing models
-       below for what the models leave out.
+       views are typical only at both corners, so every arc that passes a macro is an estimate. The chip reads a
+       corner's model with ``read_liberty -max`` and its early copy with ``read_liberty -min``. See Timing models
+       below.
    * - parasitics
      - ``kittiwake_slow.spef``, ``kittiwake_fast.spef``
      - copies of the flow's ``6_final.spef``
@@ -296,53 +299,57 @@ block's own insertion delay, and the top must balance its clock against them. ``
 ports as signal inputs, so ``scripts/views.tcl`` turns them into pg_pins at the corner's nominal voltage. The top then
 has no VDD or VSS signal pin to connect.
 
+``write_timing_model`` sets the SDC's derates aside while it measures, so a model written from the plain corner carries
+no OCV. The model's session therefore reads two copies of the corner's Liberty and of the SPEF, written by
+``scripts/derate_views.py`` from the derates in the SDC. The late copy, read for max analysis, has every cell delay
+table scaled by 1.05 (1.10 on the SRAM and register-file views) and every SPEF resistance by 1.05. The early copy,
+read for min analysis, has 0.95 and 0.90. A setup arc then takes a late data path against an early clock, and a hold
+arc the reverse, as the block's own timing does. The top must not derate the ``kittiwake`` cell again.
+
 .. list-table:: Clock-tree path of the models, min to max over rise and fall (ps)
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Base, run base-14
-     - Revision, run multihost-2
-     - Revision, run multihost-3
+     - Base, run base-17
+     - Revision, run multihost-6
    * - ``core_clk``
      - slow
-     - 180.5 to 295.8
-     - 189.1 to 319.0
-     - 194.2 to 307.7
+     - 171.3 to 311.4
+     - 152.0 to 285.3
    * - ``core_clk``
      - fast
-     - 125.5 to 200.9
-     - 130.9 to 210.6
-     - 132.0 to 202.0
+     - 119.2 to 211.7
+     - 106.3 to 192.9
    * - ``ring_clk``
      - slow
-     - 76.8 to 91.5
-     - 76.0 to 99.3
-     - 78.3 to 109.7
+     - 72.9 to 96.2
+     - 74.7 to 109.3
    * - ``ring_clk``
      - fast
-     - 50.7 to 59.5
-     - 50.1 to 66.1
-     - 51.7 to 76.2
+     - 48.2 to 62.6
+     - 49.0 to 74.5
 
-The models are optimistic, and the read-back below measures by how much. We found three causes.
+The paths span the early and the late copy, so they are wider than the insertion delay of the clock report.
 
-* ``write_timing_model`` sets the SDC's derates aside while it measures, so no arc carries the block's 5% OCV or the
-  10% on the macros. Setup, hold and the latest clock-to-output are 7 to 46 ps optimistic at the worst port of each
-  interface.
-* A clock-to-output arc holds the latest arrival only, and the top uses it for hold as well. The earliest arrival at
-  an output in the block is up to 269 ps sooner (``rdr_valid`` in run base-14), because its quickest path is much
-  shorter than its slowest.
-* The resets are bounded by ``set_max_delay -ignore_clock_latency``. The model turns that bound into a setup arc
-  measured from the clock pin, which takes the block's insertion delay off, and the top's bound then ignores the
-  latency again. ``core_rst_n`` gains 263 ps.
+``write_timing_model`` gives each clock-to-output arc the latest arrival at the output, and a top that reads that model
+alone uses it for hold as well. In the block the earliest arrival at an output comes much sooner wherever its quickest
+path is shorter than its slowest: with the model alone, the top saw ``rdr_valid`` 300.9 ps later than the block
+launches it at the earliest (run base-15's views, slow corner). Before the model's session, a session on the plain
+corner therefore measures, for each output, clock and edge, the latest and the earliest arrival as sign-off times the
+block (the corner's Liberty and SPEF, with the SDC's derates and its load on the port), and ``scripts/early_model.py``
+writes the early copy, ``kittiwake_<corner>_early.lib``: the model with each clock-to-output delay table moved so that
+at the SDC's load, plus the pin's own capacitance in the model, it gives the earliest arrival. The table keeps its
+slope over load, and all else is unchanged. The script fails on an output arc that it cannot move, such as a
+combinational one, and on a measured arrival that no arc takes. The chip reads the early copy with ``read_liberty
+-min``; its hold checks are the model's own, which come from the min analysis already.
 
-When we timed the block without its derates against the same slow model (run base-14), setup and hold at the inputs
-agreed within 3 ps except at ``scan_in[7]`` (12 ps), and the model's latest clock-to-output was up to 11 ps late. The
-derate therefore accounts for the first cause. A flat derate on the ``kittiwake`` cell at the top can't stand in for
-it, since a setup or hold arc of the model is the difference of a data delay and a clock latency. Until the models
-carry the derate and a separate early arc, the chip must sign off with the block timed flat from ``kittiwake.v``,
-the SPEF and the mode's SDC. The models serve floorplanning and early budgets only.
+The resets are bounded by ``set_max_delay -ignore_clock_latency``. The model turns that bound into a setup arc measured
+from the clock pin, which takes the block's insertion delay off, and the top's bound then ignores the latency again, so
+the model gives ``core_rst_n`` 249.4 ps of slack that the block does not have at the slow corner and 169.3 ps at the
+fast one (run base-17; 222.2 and 148.0 ps in run multihost-6). Until the
+model carries the bound, the chip times the two resets with the block flat, from ``kittiwake.v``, the SPEF and the
+functional SDC. Every other port can be timed from the models.
 
 Shift mode has no model, so the top times shift with the netlist, the SPEF and ``kittiwake_shift.sdc``. In shift mode
 OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so the registers behind the gates
@@ -356,31 +363,37 @@ Read-back
 ``make multihost-views multihost-views-check`` gives its new figures. The check builds nothing else. It reads the
 views as the chip team will.
 
-* The abstract and each model are linked in a small top with one ``kittiwake`` instance, with the platform's tech,
-  cell and macro LEFs, one session a corner. Every pin must resolve, the LEF and the Liberty must hold the same pins
-  with the same directions and the same supply pins, each clock must have both clock-tree paths, and a path from
-  ``core_clk`` through ``rdr_valid`` and one into ``obs_valid`` must be timed.
+* The abstract and each corner's model with its early copy (``read_liberty -max`` and ``-min``) are linked in a small
+  top with one ``kittiwake`` instance, with the platform's tech, cell and macro LEFs, one session a corner. Every pin
+  must resolve, the LEF and the Liberty must hold the same pins with the same directions and the same supply pins, the
+  early copy the same pins as the model, each clock must have both clock-tree paths, and a path from ``core_clk``
+  through ``rdr_valid`` and one into ``obs_valid`` must be timed.
 * The LEF pins must match ``doc/kittiwake_pins.csv`` in name, direction, edge, layer, position and order.
 * Each mode's SDC is read against ``kittiwake.v`` with the cell and macro Liberty. Every query must match, no
   "not found" warning may appear, both clocks must be defined on their ports, and every other port must have a delay.
 * Each corner's SPEF is read against ``kittiwake.v``. Every name must match a net or pin, and every net with a load
   must be annotated. Drivers on nets without a load, or on no net, are only counted.
-* The slow model's port timing at the top is compared with the block's own, interface by interface. Both sides use
-  the functional SDC's clocks, uncertainty, drivers, loads and exceptions, with every port delay set to zero from its
-  own clock, and the block keeps its derates and its SPEF. A port fails when the model gives it more than 5 ps of
-  slack that the block does not have. Without the derates most ports agreed within 3 ps, so the limit leaves room
-  for the model's scalar checks and load tables only.
+* At each corner, the port timing through the models at the top is compared with the block's own, interface by
+  interface. Both sides use the functional SDC's clocks, uncertainty, drivers, loads and exceptions, with every port
+  delay set to zero from its own clock, and the block keeps its derates and its SPEF. A port fails when the models
+  give it more than 5 ps of slack that the block does not have, which leaves room for the model's scalar checks and
+  load tables only.
+
+``make test-views-check`` shows each part failing once on a bad copy of a view: a LEF pin moved, a model without
+``cpl_error``, a functional SDC without ``ring_clk``, a SPEF with a net removed and another renamed, a model whose
+``rdr_valid`` arc is 150 ps early, an early copy whose ``rdr_valid`` arc is 150 ps late, and arrivals without
+``rdr_valid`` given to ``scripts/early_model.py``. It passed on run base-17's views at commit a25cc99.
 
 .. list-table:: Read-back results
    :header-rows: 1
 
    * - Check
-     - Base, run base-14 (``6_final.odb`` 9c3cbaa3fb7a)
-     - Revision, run multihost-2 (``6_final.odb`` 98859ecc683e)
+     - Base, run base-17 (``6_final.odb`` 9c3cbaa3fb7a)
+     - Revision, run multihost-6 (``6_final.odb`` 113bec9d6aef)
    * - Pins against ``doc/kittiwake_pins.csv``
      - pass, 266 pins
      - pass, 266 pins
-   * - LEF and Liberty in a top, slow and fast
+   * - LEF and the models in a top, slow and fast
      - pass, 266 signal pins and VDD, VSS
      - pass, 266 signal pins and VDD, VSS
    * - Functional and shift SDC on ``kittiwake.v``
@@ -388,68 +401,142 @@ views as the chip team will.
      - pass, 830 commands each
    * - SPEF on ``kittiwake.v``, both corners
      - pass, 58,095 nets, drivers not annotated: 111 without a load and 898 on no net
-     - pass, 65,301 nets, drivers not annotated: 81 without a load and 969 on no net
-   * - Slow model against the block
-     - fail on every interface
-     - fail on every interface
+     - pass, 65,111 nets, drivers not annotated: 81 without a load and 1,036 on no net
+   * - Slow models against the block
+     - fail at ``scan_in`` setup (8 of 9 ports, most 14.0 ps at ``scan_in[7]``) and at both resets
+     - fail at both resets
+   * - Fast models against the block
+     - fail at both resets
+     - fail at both resets
 
-The drivers on no net are exactly the clock tree's dummy loads (``clkload`` cells, 898 and 969), whose outputs are
-left open. Unused macro outputs are among the drivers without a load.
+The drivers on no net are exactly the clock tree's dummy loads (``clkload`` cells), whose outputs are left open.
+Unused macro outputs are among the drivers without a load. Run base-17's database is the same file as those of
+runs base-14 and base-15.
 
-.. list-table:: Slow model minus block, in slack at the worst port (ps, base-14 / multihost-2, positive is optimism)
+.. list-table:: Models minus block, in slack at the worst port (ps, base-17 / multihost-6, positive is optimism)
    :header-rows: 1
 
    * - Interface
+     - Corner
      - Input setup
      - Input hold
      - Output, latest
      - Output, earliest
-   * - observation (``obs_*``)
-     - +30.5 / +37.3
-     - +23.3 / +23.7
-     - +20.9 / +25.0
-     - +174.6 / +238.5
-   * - redirect (``rdr_*``)
-     -
-     -
-     - +24.9 / +17.2
-     - +268.8 / +100.7
-   * - command (``cmd_*``)
-     - +34.4 / +31.6
-     - +19.9 / +22.4
-     - +23.5 / +27.7
-     - +149.0 / +155.0
-   * - completion (``cpl_*``)
-     - +18.0 / +21.4
-     - +19.6 / +21.5
-     - +26.3 / +26.1
-     - +235.7 / +223.1
-   * - ring in (``ring_in_*``)
-     - +20.6 / +23.3
-     - +11.3 / +12.2
-     - +11.0 / +10.1
-     - +123.5 / +98.5
-   * - ring out (``ring_out_*``)
-     - +38.9 / +45.7
-     - +9.4 / +9.9
-     - +7.0 / +7.3
-     - +71.6 / +72.2
-   * - scan (``scan_*``)
-     - +31.4 / +33.0
-     - +23.4 / +22.8
-     - +25.5 / +27.2
-     - +65.2 / +69.1
-   * - resets (``*_rst_n``)
-     - +263.1 / +263.5
-     - not timed
-     -
-     -
+   * - Observation
+     - slow
+     - +3.6 ``obs_addr[0]`` / +3.8 ``obs_addr[3]``
+     - +2.4 ``obs_addr[23]`` / +2.6 ``obs_addr[21]``
+     - -8.8 ``obs_ready`` / -10.4 ``obs_ready``
+     - -2.3 ``obs_ready`` / -2.2 ``obs_ready``
+   * - Redirect
+     - slow
+     - no input
+     - no input
+     - -10.9 ``rdr_hit`` / -10.7 ``rdr_hit``
+     - -2.4 ``rdr_hit`` / -2.3 ``rdr_slot[1]``
+   * - Command
+     - slow
+     - +1.3 ``cmd_ready`` / +1.1 ``cmd_ready``
+     - +1.8 ``cmd_ready`` / +2.4 ``cmd_ready``
+     - -10.6 ``cmd_addr[1]`` / -11.3 ``cmd_slot[5]``
+     - -2.4 ``cmd_addr[5]`` / -2.3 ``cmd_addr[2]``
+   * - Completion
+     - slow
+     - +1.1 ``cpl_error`` / +1.1 ``cpl_valid``
+     - +2.2 ``cpl_id[0]`` / +2.0 ``cpl_error``
+     - -9.6 ``cpl_ready`` / -9.8 ``cpl_ready``
+     - -2.3 ``cpl_ready`` / -2.2 ``cpl_ready``
+   * - Ring in
+     - slow
+     - +3.0 ``ring_in_valid`` / +2.6 ``ring_in_valid``
+     - +2.6 ``ring_in_data[35]`` / +2.9 ``ring_in_data[47]``
+     - -7.8 ``ring_in_ready`` / -7.1 ``ring_in_ready``
+     - -2.6 ``ring_in_ready`` / -2.6 ``ring_in_ready``
+   * - Ring out
+     - slow
+     - +0.2 ``ring_out_ready`` / +0.7 ``ring_out_ready``
+     - +1.2 ``ring_out_ready`` / +1.2 ``ring_out_ready``
+     - -10.7 ``ring_out_data[47]`` / -10.7 ``ring_out_data[43]``
+     - -2.7 ``ring_out_data[22]`` / -2.7 ``ring_out_data[8]``
+   * - Scan
+     - slow
+     - +14.0 ``scan_in[7]`` / +4.6 ``scan_in[7]``
+     - -6.9 ``scan_in[7]`` / -3.4 ``scan_in[8]``
+     - -9.8 ``scan_out[7]`` / -9.8 ``scan_out[3]``
+     - -2.7 ``scan_out[8]`` / -2.7 ``scan_out[8]``
+   * - Resets
+     - slow
+     - +249.4 ``core_rst_n`` / +222.2 ``core_rst_n``
+     - untimed / untimed
+     - no output
+     - no output
+   * - Observation
+     - fast
+     - +1.3 ``obs_addr[3]`` / +1.3 ``obs_addr[10]``
+     - +0.6 ``obs_addr[27]`` / +0.9 ``obs_valid``
+     - -4.8 ``obs_ready`` / -6.3 ``obs_ready``
+     - -0.9 ``obs_ready`` / -0.8 ``obs_ready``
+   * - Redirect
+     - fast
+     - no input
+     - no input
+     - -5.3 ``rdr_hit`` / -5.3 ``rdr_slot[10]``
+     - -0.9 ``rdr_hit`` / -0.9 ``rdr_hit``
+   * - Command
+     - fast
+     - -0.3 ``cmd_ready`` / +0.1 ``cmd_ready``
+     - +0.1 ``cmd_ready`` / +0.8 ``cmd_ready``
+     - -5.2 ``cmd_addr[26]`` / -5.8 ``cmd_valid``
+     - -0.9 ``cmd_addr[0]`` / -0.9 ``cmd_addr[1]``
+   * - Completion
+     - fast
+     - +0.8 ``cpl_error`` / +0.9 ``cpl_valid``
+     - +0.5 ``cpl_id[0]`` / +0.6 ``cpl_id[3]``
+     - -5.1 ``cpl_ready`` / -5.8 ``cpl_ready``
+     - -0.9 ``cpl_ready`` / -0.8 ``cpl_ready``
+   * - Ring in
+     - fast
+     - +1.5 ``ring_in_data[0]`` / +0.6 ``ring_in_data[2]``
+     - +0.8 ``ring_in_data[38]`` / +0.9 ``ring_in_data[1]``
+     - -4.5 ``ring_in_ready`` / -4.2 ``ring_in_ready``
+     - -1.0 ``ring_in_ready`` / -1.1 ``ring_in_ready``
+   * - Ring out
+     - fast
+     - +1.0 ``ring_out_ready`` / +1.1 ``ring_out_ready``
+     - +0.6 ``ring_out_ready`` / +0.5 ``ring_out_ready``
+     - -5.0 ``ring_out_data[44]`` / -5.0 ``ring_out_data[36]``
+     - -1.1 ``ring_out_data[0]`` / -1.1 ``ring_out_data[30]``
+   * - Scan
+     - fast
+     - +3.0 ``scan_in[7]`` / +1.3 ``scan_in[5]``
+     - -2.8 ``scan_in[8]`` / -1.6 ``scan_in[8]``
+     - -5.0 ``scan_out[1]`` / -6.3 ``scan_out[1]``
+     - -1.1 ``scan_out[8]`` / -1.1 ``scan_out[8]``
+   * - Resets
+     - fast
+     - +169.3 ``core_rst_n`` / +148.0 ``core_rst_n``
+     - untimed / untimed
+     - no output
+     - no output
 
-The views of run multihost-3 (``build/views/multihost3``) read back with the same results: pins, the top at both
-corners, both modes' SDC and both corners' SPEF pass (66,737 loaded nets annotated, 81 drivers without a load and 993
-on no net), and the slow model fails on every interface, by at most +37.3 ps on input setup (``obs_valid``) and
-+238.1 ps on the earliest output (``obs_ready``).
+Every output is now pessimistic at both corners, by up to 11.3 ps for the latest arrival and 2.7 ps for the earliest.
+The model's own tables lie 10.9 to 15.7 ps after the block's latest arrival at the slow corner and 5.8 to 7.2 ps at the
+fast one (base-17, as ``scripts/early_model.py`` reports them; 10.9 to 16.3 and 5.6 to 8.0 ps in multihost-6). The cause
+inside ``write_timing_model`` has not been traced, and the model is left as written, since the error is on the safe
+side. Before the early copy, the top read every output's earliest arrival from the latest arc, up to 300.9 ps late at
+the slow corner (``rdr_valid``, base-15's views; 260.7 ps at ``obs_ready`` in the views of the revision's run
+multihost-5).
 
-The check compares the slow model only. The fast model is linked and its pins and clock-tree paths are checked, but
-its port timing is not compared with the block. The GDS, ``kittiwake_pg.v`` and the scan-chain file are not read
+The inputs agree within 3.8 ps at the slow corner and 3.0 ps at the fast one, except setup at the base's scan inputs at
+the slow corner: 8 of 9 are more than 5 ps optimistic, up to 14.0 ps at ``scan_in[7]`` (base-17; the revision's worst is
+4.6 ps). The cause was traced on base-17's database. ``write_timing_model`` writes each input check as a single figure,
+measured without the SDC's driving cell, so at the input's ideal transition, while in the block's own timing the driving
+cell gives ``scan_in[7]`` a transition of 64.8 ps rising and 49.8 ps falling, against 13.1 to 21.4 ps at the three other
+inputs measured (``scan_in[0]``, ``cmd_ready``, ``obs_addr[0]``). With the driving cell the block reaches
+``scan_in[7]``'s first flop 43.9 ps later than without it, and the top adds only the driving cell's own delay into the
+model's pin. Measuring the model at the driving cell's transitions instead (a trial on the same database, not kept) made
+input setup 3 to 9 ps pessimistic but input hold up to 9.4 ps optimistic on every interface, so the models stay as
+written and the base's scan input setup stays listed.
+
+The fast models are compared since commit a25cc99; the GDS, ``kittiwake_pg.v`` and the scan-chain file are not read
 back.

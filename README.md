@@ -70,9 +70,12 @@ Still listed:
   longer after 13 write hits, which the interface allows) and bit 18 of the ERRORS counter (262,144 errored
   completions). Registers that flat synthesis merges (each bank's copy of the broadcast request) are listed for the
   rtl check as retimed, so the floorplan's per-bank input registers are one register in the layout.
-- `make signoff` as one command from an empty build folder ran once, at commit ce131e3 (runs base-15 and multihost-4):
-  2 h 50 min on 15 cores with a peak of 28.2 GB. The base repeated run base-14 and passed; the revision failed only on
-  a pending row under which nothing failed any more, which was then removed.
+- The timing models carry no bound for the resets: the models give `core_rst_n` up to 249.4 ps of slack that the
+  block does not have (run base-17, slow corner; 222.2 ps in multihost-6), so the chip times the two resets with the
+  block flat. In the base, setup at 8 of the 9 scan inputs is more than 5 ps optimistic at the slow corner, up to
+  14.0 ps at `scan_in[7]`, whose driving cell gives it the slowest transition of the inputs while the model's input
+  checks are measured at an ideal transition. `make views-check` fails on both, `make multihost-views-check` on the
+  resets only (integration notes, sections Timing models and Read-back).
 
 Review row S-13 is covered for HOT_THRESHOLD during a scan (run `hotlist`) and for MIGRATE_THRESHOLD and
 DENSE_THRESHOLD written during a drain (run `drain_thresholds`, in the base bench and the revision's, commit d2d1c3b).
@@ -90,14 +93,14 @@ limits and adds a `[frozen]` table against the base's final database (ports, pin
 
 ![Routed layout of the multi-host revision](doc/kittiwake_multihost_routed.png)
 
-The revision's last full run is multihost-4 (runs/multihost_4.rst), built by `make signoff` from an empty build
-folder. It keeps the base's outline, pins, macro columns and grid, and the revision's configuration
-(`flow/multihost.mk`) switches on flow settings that the base does not take: flop outputs over 50 um drive through a
-buffer, the scan chains are walked tap by tap with a lockup latch on every hop between two taps' trees (the x3 latch
-over 50 um), every scan input is buffered at its pin, no clock tree crosses a macro that spans the core, and the tree
-builder's delay buffers that leave a branch later than the rest are taken out again. The sign-off command passes every
-check on its routed database, and the project's own scripts pass on it. The revision is **signed off** at this
-commit.
+The revision's last full runs are multihost-4 (runs/multihost_4.rst) and its repeat multihost-6 (runs/multihost_6.rst),
+each built by `make signoff` from an empty build folder, which gave every figure of the table below again. It keeps
+the base's outline, pins, macro columns and grid, and the revision's configuration (`flow/multihost.mk`) switches on
+flow settings that the base does not take: flop outputs over 50 um drive through a buffer, the scan chains are walked
+tap by tap with a lockup latch on every hop between two taps' trees (the x3 latch over 50 um), every scan input is
+buffered at its pin, no clock tree crosses a macro that spans the core, and the tree builder's delay buffers that
+leave a branch later than the rest are taken out again. The sign-off command passes every check on its routed
+database, and the project's own scripts pass on it. The revision is **signed off** at this commit.
 
 | Target (revision) | Limit | Measured | Source |
 |---|---|---|---|
@@ -137,32 +140,38 @@ multihost-views` is committed and was not run on it); the mutant survivors and t
 
 The targets against measured results are in the two tables above, each figure naming its run.
 
-## Release 1.1 (in progress)
+## Release 1.1
 
-Release 1.1 is not complete at this commit. What stands:
+Release 1.1 is the commit that holds this section. What it adds to release 1.0:
 
-- `make signoff` from an empty build folder, as one command, at commit ce131e3: 2 h 50 min on this machine (15
-  cores, 47 GB), peak 28.2 GB in the revision's detailed route (runs/multihost_4.rst). The base (run base-15)
-  repeated run base-14's figures and gave `SIGNOFF PASS kittiwake: 29 passed`; the revision (run multihost-4) passed
-  every check but a stale pending row, since removed. The own scripts passed on both final databases.
-- The revision's clock insertion is 265.9 ps at SS (run multihost-4; 304.1 ps in multihost-3), its worst data pin
-  294.1 ps (25.9 ps inside 320 ps; the base's 294.8 ps, 25.2 ps inside), and its worst scan hop +10.8 ps at FF with
-  237 lockup latches; the hold buffers of the tree stage fell from 3,883 to 2,389.
-- Hand-off views of both revisions were built and read back from runs base-14 and multihost-2 and -3 (`make
-  views-check`, `make multihost-views-check`; see the integration notes, section Hand-off views). Pins, the abstract
-  and models in a top, both modes' SDC and both corners' SPEF pass. The slow model fails against the block's own port
-  timing on every interface, because `write_timing_model` leaves out the block's derates and writes no early
-  clock-to-output arc, so the chip must time the block flat until the models are fixed. The views of run
-  multihost-4's database have not been built.
+- `make signoff` from an empty build folder, as one command (runs base-17 and multihost-6, with the flow and RTL of
+  commit ce353e5, unchanged since ce131e3): `SIGNOFF PASS kittiwake: 29 passed` and `SIGNOFF PASS
+  kittiwake_multihost: 30 passed`, exit status 0, and the project's own scripts pass on both final databases. It took
+  2 h 40 min 40 s of wall time on this machine (15 cores, 47 GB), with a peak resident set of 27.8 GB in the
+  revision's detailed route (runs/multihost_6.rst). Run multihost-4 took 2 h 49 min 51 s on another machine of the
+  same kind. Both gave the same figures, and the base's database is the same file as in runs base-14 and base-15.
+- The revision's clock insertion is 265.9 ps at SS (run multihost-4, repeated in multihost-6; 304.1 ps in
+  multihost-3), its worst data pin 294.1 ps (25.9 ps inside 320 ps; the base's 294.8 ps, 25.2 ps inside), and its
+  worst scan hop +10.8 ps at FF with 237 lockup latches. The hold buffers of the tree stage fell from 3,883 to 2,389.
+- Hand-off views of both revisions, built from the signed-off databases of runs base-17 and multihost-6 and read back
+  (`make views views-check`, `make multihost-views multihost-views-check`; integration notes, section Hand-off
+  views). Pins, the abstract and the models in a top, both modes' SDC and both corners' SPEF pass. The timing models
+  carry the block's derates, from derated copies of the Liberty and the SPEF in the model's session, and each corner
+  has an early copy for min analysis whose clock-to-output arcs give the block's earliest arrival. Against the block's
+  own timing at both corners, every output is pessimistic (up to 11.3 ps), and every input is within 3.8 ps except
+  the base's scan input setup at the slow corner. The resets and that scan setup stay listed under Status.
 - The setup reserve report names its groups by what they measure and adds the bypass-to-candidate paths.
 - Review row S-13 has its run (`drain_thresholds`) in both benches.
 
 `signoff run signoff/kittiwake.toml -D variant=base --release` on run base-15's database: `SIGNOFF PASS kittiwake: 29
-passed; not applicable: frozen, antenna, rebuilt, levels, faults`. `signoff run signoff/kittiwake_multihost.toml -D variant=multihost --release` on run multihost-4's
-database, with signoff/pending empty: `SIGNOFF PASS kittiwake_multihost: 30 passed; not applicable: antenna, rebuilt,
-levels, faults`.
+passed; not applicable: frozen, antenna, rebuilt, levels, faults`. `signoff run signoff/kittiwake_multihost.toml -D
+variant=multihost --release` on run multihost-4's database, with signoff/pending empty: `SIGNOFF PASS
+kittiwake_multihost: 30 passed; not applicable: antenna, rebuilt, levels, faults`. Runs base-17 and multihost-6 gave
+every figure of those databases again; the release runs were not repeated on them.
 
-Not done: the views of run multihost-4's database.
+An earlier repeat of `make signoff` (runs base-16 and multihost-5, commit 7c47460) was cut off when its machine was
+shut down: the base passed (`SIGNOFF PASS kittiwake: 29 passed`), the revision's detailed route was clean and its own
+scripts passed, but its sign-off verdict and the command's wall time were not read before the build folder was lost.
 
 ## Using the repository
 
@@ -179,15 +188,16 @@ packages among them when they are missing.
 | `make eco` | the scripted ECO on the routed database (`flow/eco.tcl`) and its final report and GDS |
 | `make multihost-source`, `make multihost` | the revision's sources (the patches in `eco/multihost` on a copy) and its flow to GDS |
 | `make signoff` | both revisions to GDS side by side (their detailed routes take turns on a lock), then for each revision the project's own checks on its final database (scan flush, four-state, pins against the base's, utilization and SLVT share, clock insertion and port skew, setup reserve, scan-hop hold) and a whole `signoff run` |
-| `make views`, `make multihost-views` | the hand-off views (GDS, netlists, LEF, SDC by mode, Liberty at the slow and fast corners, SPEF, pin order) of a revision's signed-off database, in `build/views` |
-| `make views-check`, `make multihost-views-check`, `make test-views-check` | the views read back as the chip reads them, with `views_check.rpt` in the views folder, and the five broken views that the check must reject |
+| `make views`, `make multihost-views` | the hand-off views (GDS, netlists, LEF, SDC by mode, Liberty at the slow and fast corners with an early copy of each for min analysis, SPEF, pin order) of a revision's signed-off database, in `build/views` |
+| `make views-check`, `make multihost-views-check`, `make test-views-check` | the views read back as the chip reads them, with `views_check.rpt` in the views folder, and the seven broken inputs that the check and the early copy's script must reject |
 | `make doc/kittiwake_routed.png` | the layout picture of the final database |
 
 Make `build/` a link to a folder outside the checkout to keep results between checkouts. `make signoff` from an empty
-build folder took 2 h 50 min on this machine (15 cores, 47 GB; run multihost-4): placement and the tree of both
-revisions side by side, detailed routing one revision at a time on 8 threads (43 min for the base, 56 min for the
-revision, up to 28 GB each), the base's sign-off run beside the revision's detailed route, then the revision's
-sign-off run (about 30 minutes).
+build folder took 2 h 40 min 40 s (run multihost-6) and 2 h 49 min 51 s (run multihost-4) on two machines of this kind
+(15 cores, 47 GB): placement and the tree of both revisions side by side, detailed routing one revision at a time on 8
+threads (45 and 43 min for the base, 47 and 56 min for the revision, up to 28 GB each), the base's sign-off run beside
+the revision's detailed route, then the revision's sign-off run (about 30 minutes). On a third machine of the kind,
+where run multihost-5 was cut off, the two detailed routes took 95 and 132 min.
 
 The project's own checks cover what `signoff` does not measure, and each has a case in `tests/cases/` that it must
 reject: `scripts/scan_flush.tcl` (a shift simulation through all nine chains), `scripts/four_state.tcl` (no control
