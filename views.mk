@@ -51,21 +51,25 @@ $(VIEWS_WORK)/model.sdc: constraints/kittiwake.sdc
 	! grep -q set_driving_cell $@
 
 # A first session measures the block's arrivals at its outputs on the plain corner with
-# the SDC's derates. The model's session then writes the corner's model, whose
-# clock-to-output arcs give the latest arrival, and its early copy for min analysis,
-# whose arcs scripts/early_model.py moves to the earliest of those arrivals.
+# the SDC's derates, and the setup arc that each input bounded without clock latency
+# needs. The model's session then writes the corner's model, whose clock-to-output arcs
+# give the latest arrival, and its early copy for min analysis, whose arcs
+# scripts/early_model.py moves to the earliest of those arrivals; the script sets the
+# bounded inputs' setup arcs in both.
 MODELS = $(addprefix $(VIEWS_OUT)/kittiwake_,slow.lib fast.lib)
 $(MODELS): $(VIEWS_OUT)/kittiwake_%.lib: $(VIEWS_ROUTED) scripts/views.tcl scripts/derate_views.py \
 		scripts/early_model.py $(VIEWS_WORK)/model.sdc
 	@mkdir -p $(VIEWS_OUT)
-	rm -rf $@ $(VIEWS_OUT)/kittiwake_$*_early.lib $(VIEWS_WORK)/derated/$* $(VIEWS_WORK)/model_$*_arrivals.txt
+	rm -rf $@ $(VIEWS_OUT)/kittiwake_$*_early.lib $(VIEWS_WORK)/derated/$* $(VIEWS_WORK)/model_$*_*.txt
 	$(VIEWS_ORFS) run RUN_SCRIPT=scripts/views.tcl VIEWS_STEP=arrivals CORNERS=$* \
 		MODEL_SDC=$(abspath $(VIEWS_WORK)/model.sdc) \
-		MODEL_ARRIVALS=$(abspath $(VIEWS_WORK)/model_$*_arrivals.txt) RUN_LOG_NAME_STEM=arrivals_$*
-	test -s $(VIEWS_WORK)/model_$*_arrivals.txt
+		MODEL_ARRIVALS=$(abspath $(VIEWS_WORK)/model_$*_arrivals.txt) \
+		MODEL_BOUNDS=$(abspath $(VIEWS_WORK)/model_$*_bounds.txt) RUN_LOG_NAME_STEM=arrivals_$*
+	test -s $(VIEWS_WORK)/model_$*_arrivals.txt && test -s $(VIEWS_WORK)/model_$*_bounds.txt
 	$(VIEWS_ORFS) run RUN_SCRIPT=scripts/views.tcl VIEWS_STEP=$* CORNERS=$* \
 		MODEL_SDC=$(abspath $(VIEWS_WORK)/model.sdc) MODEL_DERATED=$(abspath $(VIEWS_WORK)/derated) \
-		MODEL_ARRIVALS=$(abspath $(VIEWS_WORK)/model_$*_arrivals.txt) RUN_LOG_NAME_STEM=model_$*
+		MODEL_ARRIVALS=$(abspath $(VIEWS_WORK)/model_$*_arrivals.txt) \
+		MODEL_BOUNDS=$(abspath $(VIEWS_WORK)/model_$*_bounds.txt) RUN_LOG_NAME_STEM=model_$*
 	test -s $@ && test -s $(VIEWS_OUT)/kittiwake_$*_early.lib
 	rm -rf $(VIEWS_WORK)/derated/$*
 
@@ -131,7 +135,8 @@ multihost-views-check:
 # functional SDC without ring_clk that names a missing register, a SPEF with one net
 # removed and another renamed, a model whose rdr_valid arc is 150 ps early, and an early
 # model whose rdr_valid arc is 150 ps late; and scripts/early_model.py must refuse
-# arrivals without rdr_valid. Each case runs only the steps that read its view.
+# arrivals without rdr_valid and a bound on an output. Each case runs only the steps that
+# read its view.
 VIEWS_TESTS = build/views_tests
 VIEWS_TEST_RUN = $(VIEWS_ORFS) WORK_HOME=$(VIEWS_TESTS)/work run RUN_SCRIPT=scripts/views_check.tcl
 test-views-check:
@@ -189,3 +194,10 @@ test-views-check:
 		--arrivals $(VIEWS_TESTS)/cases/arrivals_missing.txt --early $(VIEWS_TESTS)/cases/arrivals_missing_early.lib \
 		> $(VIEWS_TESTS)/cases/arrivals_missing.log 2>&1
 	grep "no arrivals measured for rdr_valid core_clk rise" $(VIEWS_TESTS)/cases/arrivals_missing.log
+
+	{ cat $(VIEWS_WORK)/model_slow_bounds.txt; echo "obs_ready core_clk 40.0 40.0"; } > $(VIEWS_TESTS)/cases/bound_output.txt
+	cp $(VIEWS_OUT)/kittiwake_slow.lib $(VIEWS_TESTS)/cases/bound_output.lib
+	! $(PYTHON) scripts/early_model.py --model $(VIEWS_TESTS)/cases/bound_output.lib \
+		--arrivals $(VIEWS_WORK)/model_slow_arrivals.txt --bounds $(VIEWS_TESTS)/cases/bound_output.txt \
+		--early $(VIEWS_TESTS)/cases/bound_output_early.lib > $(VIEWS_TESTS)/cases/bound_output.log 2>&1
+	grep "bounded inputs without a setup arc to set, such as obs_ready core_clk" $(VIEWS_TESTS)/cases/bound_output.log

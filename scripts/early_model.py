@@ -1,4 +1,4 @@
-"""The early copy of a timing model, for min analysis.
+"""The early copy of a timing model for min analysis, and the setup arcs of bounded inputs.
 
 write_timing_model gives each clock-to-output arc the latest arrival at the output, so a
 top that reads the model alone uses the latest arrival for hold too. A session of its
@@ -7,10 +7,18 @@ sign-off times the block (the corner's Liberty and SPEF with the SDC's derates a
 SDC's load on the port). This script writes a copy of the model in which each
 clock-to-output delay table is moved so that, at that load plus the model pin's own
 capacitance, it gives the earliest arrival; the chip reads it with read_liberty -min.
-The tables keep their slope over load, and checks and clock-tree paths are left as they
-are, since the hold checks already come from the min analysis. The model itself is not
-changed; the script reports how far its tables lie from the latest arrival. It fails on
-any output arc that it cannot move and on any measurement that no arc takes.
+The tables keep their slope over load, and the other checks and the clock-tree paths are
+left as they are, since the hold checks already come from the min analysis. The model's
+own clock-to-output tables are not changed; the script reports how far they lie from the
+latest arrival.
+
+An input bounded by set_max_delay -ignore_clock_latency (the resets) gets a setup arc
+that counts the clock's insertion delay, which the bound leaves out. With --bounds, the
+script sets those arcs, in the model and in its early copy, to the bound less the
+input's slack as the same session measured it.
+
+The script fails on any output arc that it cannot move, on any measurement that no arc
+takes, and on a bounded input without a setup arc.
 """
 import argparse
 import bisect
@@ -50,6 +58,22 @@ def read_arrivals(path):
     return arrivals
 
 
+def read_bounds(path):
+    """(port, clock) -> (rise, fall) setup arcs in ps, for inputs bounded without clock latency."""
+    bounds = {}
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 4:
+            sys.exit(f"{path}:{number}: line not understood: {line}")
+        try:
+            bounds[(fields[0], fields[1])] = (float(fields[2]), float(fields[3]))
+        except ValueError:
+            sys.exit(f"{path}:{number}: setup arcs not numbers: {line}")
+    return bounds
+
+
 def interpolate(index, values, load):
     """Piecewise linear over the load axis, extended linearly beyond its ends."""
     if len(index) != len(values) or len(index) < 2:
@@ -59,13 +83,16 @@ def interpolate(index, values, load):
     return y0 + (y1 - y0) * (load - x0) / (x1 - x0)
 
 
-def anchored(model, arrivals, pick, suffix):
-    """The model's text with each clock-to-output table anchored to arrival pick (0 latest, 1 earliest)."""
+def anchored(model, arrivals, pick, suffix, bounds):
+    """The model's text with the setup arcs of the bounded inputs set and, unless pick is None, each
+    clock-to-output table anchored to arrival pick (0 latest, 1 earliest); and each table's move to
+    that arrival (to the latest where pick is None)."""
     lines = pathlib.Path(model).read_text().splitlines(keepends=True)
     pin = direction = related = timing_type = table = index = None
     pin_cap = 0.0
     renamed = False
     used = set()
+    bounded = set()
     moves = []
     result = []
     for number, line in enumerate(lines, 1):
@@ -108,18 +135,31 @@ def anchored(model, arrivals, pick, suffix):
             if index is None:
                 sys.exit(f"{model}:{number}: {' '.join(key)} has no load index")
             try:
-                move = (late, early)[pick] - interpolate(index, values, load + pin_cap)
+                move = (late, early)[pick or 0] - interpolate(index, values, load + pin_cap)
             except ValueError as error:
                 sys.exit(f"{model}:{number}: {' '.join(key)}: {error}")
-            line = f"{head}{','.join(f'{value + move:.5f}' for value in values)}{tail}\n"
+            if pick is not None:
+                line = f"{head}{','.join(f'{value + move:.5f}' for value in values)}{tail}\n"
             used.add(key)
             moves.append(move)
+        elif VALUES.match(line) and (pin, related) in bounds and timing_type == "setup_rising" \
+                and table in {"rise_constraint", "fall_constraint"}:
+            if direction != "input":
+                sys.exit(f"{model}:{number}: {pin} is bounded but is no input")
+            head, _, tail = VALUES.match(line).groups()
+            value = bounds[(pin, related)][0 if table == "rise_constraint" else 1]
+            line = f"{head}{value:.5f}{tail}\n"
+            bounded.add((pin, related, table))
         result.append(line)
     if not renamed:
         sys.exit(f"{model}: no library group")
     unused = sorted(set(arrivals) - used)
     if unused:
         sys.exit(f"{model}: {len(unused)} measured arrivals without an arc, such as {' '.join(unused[0])}")
+    unset = sorted(key for key in bounds for table in ("rise_constraint", "fall_constraint")
+                   if (*key, table) not in bounded)
+    if unset:
+        sys.exit(f"{model}: {len(unset)} bounded inputs without a setup arc to set, such as {' '.join(unset[0])}")
     return "".join(result), moves
 
 
@@ -127,17 +167,22 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--model", required=True, help="the model as write_timing_model wrote it")
     parser.add_argument("--arrivals", required=True)
+    parser.add_argument("--bounds", help="setup arcs of inputs bounded without clock latency; set in the model too")
     parser.add_argument("--early", required=True, help="the early copy to write")
     parser.add_argument("--suffix", default="_early", help="added to the early copy's library name")
     args = parser.parse_args()
     arrivals = read_arrivals(args.arrivals)
-    _, late_moves = anchored(args.model, arrivals, 0, "")
-    early_text, early_moves = anchored(args.model, arrivals, 1, args.suffix)
+    bounds = read_bounds(args.bounds) if args.bounds else {}
+    late_text, late_moves = anchored(args.model, arrivals, None, "", bounds)
+    early_text, early_moves = anchored(args.model, arrivals, 1, args.suffix, bounds)
     pathlib.Path(args.early).write_text(early_text)
+    pathlib.Path(args.model).write_text(late_text)
     print(f"MODEL {args.model}: {len(late_moves)} clock-to-output tables lie {-max(late_moves):+.1f} to "
-          f"{-min(late_moves):+.1f} ps from the latest arrival")
+          f"{-min(late_moves):+.1f} ps from the latest arrival, left as written")
     print(f"EARLY COPY {args.early}: {len(early_moves)} tables moved by {min(early_moves):+.1f} to "
           f"{max(early_moves):+.1f} ps to the earliest arrival")
+    for (port, clock), (rise, fall) in sorted(bounds.items()):
+        print(f"BOUNDED {port} setup to {clock} set to {rise:.1f} / {fall:.1f} ps in both")
 
 
 if __name__ == "__main__":

@@ -94,6 +94,49 @@ if {$step eq "arrivals"} {
     }
   }
   close $handle
+
+  # Bounds without clock latency
+  # An input bounded by set_max_delay -ignore_clock_latency gets a setup arc from
+  # write_timing_model that counts the clock's insertion delay, which the bound leaves
+  # out. The arc the top needs is the bound less the input's slack, with its delay set
+  # to zero from the clock, as the chip's own constraint would start it.
+  set handle [open $::env(MODEL_SDC)]
+  set bounds {}
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^set_max_delay\s+(\S+)\s+-ignore_clock_latency\s+-from\s+\[get_ports\s+\{([^\}]+)\}\]\s*$} $line -> bound ports]} continue
+    if {![string is double -strict $bound]} {
+      utl::error FLW 955 "bound '$bound' in '$line' is no number"
+    }
+    foreach port $ports {
+      lappend bounds $port $bound
+    }
+  }
+  close $handle
+  if {![llength $bounds]} {
+    utl::error FLW 958 "$::env(MODEL_SDC) bounds no input by set_max_delay -ignore_clock_latency"
+  }
+  set handle [open $::env(MODEL_BOUNDS) w]
+  puts $handle "# port clock rise fall: setup arc (ps) of an input bounded without clock latency, from $::env(MODEL_SDC)"
+  foreach {port bound} $bounds {
+    set object [get_ports $port]
+    set end [lindex [find_timing_paths -from $object -path_delay max] 0]
+    if {$end eq ""} {
+      utl::error FLW 956 "$port is bounded by set_max_delay but has no timed path"
+    }
+    set_input_delay 0 -clock [get_property $end startpoint_clock] $object
+    set margins {}
+    set clocks {}
+    foreach edge {rise fall} {
+      set end [lindex [find_timing_paths -${edge}_from $object -path_delay max] 0]
+      lappend clocks [get_name [get_property $end endpoint_clock]]
+      lappend margins [format %.4f [expr {$bound - [$end slack] * 1e12}]]
+    }
+    if {[llength [lsort -unique $clocks]] != 1} {
+      utl::error FLW 957 "$port reaches registers of the clocks $clocks"
+    }
+    puts $handle "$port [lindex $clocks 0] [join $margins]"
+  }
+  close $handle
   exit
 }
 
@@ -139,5 +182,7 @@ close $handle
 # block: the corner's own Liberty and SPEF with the SDC's derates and load.
 # scripts/early_model.py writes the early copy, whose clock-to-output tables give the
 # earliest arrival at that load, and which the chip reads with read_liberty -min.
+# The setup arcs of the inputs bounded without clock latency are set from the same
+# session's figures, in the model and in the early copy.
 puts [exec python3 scripts/early_model.py --model $model --arrivals $::env(MODEL_ARRIVALS) \
-  --early $out/${design}_${step}_early.lib]
+  --bounds $::env(MODEL_BOUNDS) --early $out/${design}_${step}_early.lib]
