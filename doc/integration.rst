@@ -270,8 +270,8 @@ own under the views folder.
      - ``kittiwake_slow.lib``, ``kittiwake_fast.lib``, and for min analysis ``kittiwake_slow_early.lib``,
        ``kittiwake_fast_early.lib``
      - ``write_timing_model`` in functional mode, one openroad session a corner, with derated copies of that corner's
-       Liberty and of the SPEF loaded, then VDD and VSS rewritten as pg_pins; the early copy by
-       ``scripts/early_model.py`` in the same session
+       Liberty and of the SPEF loaded, then VDD and VSS rewritten as pg_pins; the early copy and the resets' setup
+       arcs by ``scripts/early_model.py``, from arrivals and slack measured in a session of their own
      - Slow is the kit's WC set (SS, 0.63 V, 100 C) and fast its BC set (FF, 0.77 V, 0 C). The SRAM and register-file
        views are typical only at both corners, so every arc that passes a macro is an estimate. The chip reads a
        corner's model with ``read_liberty -max`` and its early copy with ``read_liberty -min``. See Timing models
@@ -344,12 +344,14 @@ slope over load, and all else is unchanged. The script fails on an output arc th
 combinational one, and on a measured arrival that no arc takes. The chip reads the early copy with ``read_liberty
 -min``; its hold checks are the model's own, which come from the min analysis already.
 
-The resets are bounded by ``set_max_delay -ignore_clock_latency``. The model turns that bound into a setup arc measured
-from the clock pin, which takes the block's insertion delay off, and the top's bound then ignores the latency again, so
-the model gives ``core_rst_n`` 249.4 ps of slack that the block does not have at the slow corner and 169.3 ps at the
-fast one (run base-17; 222.2 and 148.0 ps in run multihost-6). Until the
-model carries the bound, the chip times the two resets with the block flat, from ``kittiwake.v``, the SPEF and the
-functional SDC. Every other port can be timed from the models.
+The resets are bounded by ``set_max_delay -ignore_clock_latency``. ``write_timing_model`` turns that bound into a setup
+arc that counts the block's insertion delay, which the bound leaves out, so the model alone gave ``core_rst_n`` 249.4 ps
+of slack that the block does not have at the slow corner and 169.3 ps at the fast one (run base-17; 222.2 and 148.0 ps
+in run multihost-6). The session that measures the output arrivals therefore also measures each input that the SDC
+bounds this way, with its delay set to zero from its clock, and ``scripts/early_model.py`` sets its setup arc, in the
+model and in the early copy, to the bound less that slack: 39.2 ps rising and 36.3 ps falling for ``core_rst_n`` at the
+slow corner in base-17. The script fails on a bound that has no setup arc to set. The chip's reset paths into the block
+are then timed as the block times them, from the clock pin without the block's insertion delay.
 
 Shift mode has no model, so the top times shift with the netlist, the SPEF and ``kittiwake_shift.sdc``. In shift mode
 OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so the registers behind the gates
@@ -379,10 +381,10 @@ views as the chip team will.
   give it more than 5 ps of slack that the block does not have, which leaves room for the model's scalar checks and
   load tables only.
 
-``make test-views-check`` shows each part failing once on a bad copy of a view: a LEF pin moved, a model without
-``cpl_error``, a functional SDC without ``ring_clk``, a SPEF with a net removed and another renamed, a model whose
-``rdr_valid`` arc is 150 ps early, an early copy whose ``rdr_valid`` arc is 150 ps late, and arrivals without
-``rdr_valid`` given to ``scripts/early_model.py``. It passed on run base-17's views at commit a25cc99.
+``make test-views-check`` shows each part failing once on a bad input: a LEF pin moved, a model without ``cpl_error``, a
+functional SDC without ``ring_clk``, a SPEF with a net removed and another renamed, a model whose ``rdr_valid`` arc is
+150 ps early, an early copy whose ``rdr_valid`` arc is 150 ps late, and, given to ``scripts/early_model.py``, arrivals
+without ``rdr_valid`` and a bound on the output ``obs_ready``. It passed on run base-17's views at commit f2d49cd.
 
 .. list-table:: Read-back results
    :header-rows: 1
@@ -403,11 +405,11 @@ views as the chip team will.
      - pass, 58,095 nets, drivers not annotated: 111 without a load and 898 on no net
      - pass, 65,111 nets, drivers not annotated: 81 without a load and 1,036 on no net
    * - Slow models against the block
-     - fail at ``scan_in`` setup (8 of 9 ports, most 14.0 ps at ``scan_in[7]``) and at both resets
-     - fail at both resets
+     - fail at ``scan_in`` setup only (8 of 9 ports, most 14.0 ps at ``scan_in[7]``)
+     - pass
    * - Fast models against the block
-     - fail at both resets
-     - fail at both resets
+     - pass
+     - pass
 
 The drivers on no net are exactly the clock tree's dummy loads (``clkload`` cells), whose outputs are left open.
 Unused macro outputs are among the drivers without a load. Run base-17's database is the same file as those of
@@ -466,7 +468,7 @@ runs base-14 and base-15.
      - -2.7 ``scan_out[8]`` / -2.7 ``scan_out[8]``
    * - Resets
      - slow
-     - +249.4 ``core_rst_n`` / +222.2 ``core_rst_n``
+     - +3.5 ``core_rst_n`` / +3.1 ``core_rst_n``
      - untimed / untimed
      - no output
      - no output
@@ -514,7 +516,7 @@ runs base-14 and base-15.
      - -1.1 ``scan_out[8]`` / -1.1 ``scan_out[8]``
    * - Resets
      - fast
-     - +169.3 ``core_rst_n`` / +148.0 ``core_rst_n``
+     - +1.4 ``core_rst_n`` / +1.3 ``core_rst_n``
      - untimed / untimed
      - no output
      - no output

@@ -48,8 +48,10 @@ Views and read-back
 
 ``make views views-check`` and the same for the revision, with the early copy of each model for min analysis: a
 session on the plain corner measures each output's latest and earliest arrival with the SDC's derates and load, and
-``scripts/early_model.py`` moves each clock-to-output table of the early copy to the earliest arrival. The read-back
-now compares both corners. ``make test-views-check`` passed on base-17's views (seven broken inputs, each rejected).
+``scripts/early_model.py`` moves each clock-to-output table of the early copy to the earliest arrival. The same
+session measures the slack of each input bounded by ``set_max_delay -ignore_clock_latency`` (the resets), and the
+script sets their setup arcs to the bound less that slack (commit f2d49cd). The read-back now compares both corners.
+``make test-views-check`` passed on base-17's views (eight bad inputs, each rejected).
 
 =========================================  ===================================  ===================================
 Models minus block (ps, positive is        Before: base-15's and multihost-5's   After: base-17 / multihost-6
@@ -61,20 +63,23 @@ Output, earliest, fast                     not compared                         
 Output, latest, slow / fast                -10.9 / not compared                  -10.9 / -5.3 (base); -11.3 / -6.3
 Input setup and hold, fast                 not compared                          within +1.5 and +0.9 (+3.0 at
                                                                                  ``scan_in[7]`` setup, base)
-Failures of ``views-check``                9 (base) and 8 (revision)             3 (base) and 2 (revision)
+Resets, slow / fast                        +249.4 / not compared (base);         +3.5 / +1.4 (base);
+                                           +222.2 / not compared                 +3.1 / +1.3
+Failures of ``views-check``                9 (base) and 8 (revision)             1 (base) and 0 (revision):
+                                                                                 ``VIEWS CHECK PASS``
 =========================================  ===================================  ===================================
 
-What fails after: the resets at both corners (``core_rst_n`` +249.4 / +169.3 ps in the base, +222.2 / +148.0 ps in
-the revision, slow / fast), and in the base the scan inputs' setup at the slow corner (8 of 9 ports, up to +14.0 ps
-at ``scan_in[7]``). The scan figure's cause was traced on base-17's database (integration notes, section Read-back):
-the model's input checks are single figures measured at an ideal input transition, and the SDC's driving cell gives
-``scan_in[7]`` 64.8 ps rising and 49.8 ps falling, which costs the block 43.9 ps to its first flop (57.5 ps without
-the driving cell, 101.4 ps with it). A trial that measured the model at the driving cell's transitions (kept out)
-turned input setup 3 to 9 ps pessimistic and input hold up to 9.4 ps optimistic on every input interface, with 9
-failures, so it was dropped. A first form of the early copy moved each table by the earliest arrival less the latest
-(up to +13.3 ps optimistic, since the model's own tables lie 10.9 to 15.7 ps after the block's latest arrival at the
-slow corner); anchoring the copy at the SDC's load removed that. Anchoring the model itself the same way made its
-latest outputs up to 4.9 ps optimistic, so the model is left as written.
+What fails after: in the base, the scan inputs' setup at the slow corner (8 of 9 ports, up to +14.0 ps at
+``scan_in[7]``). Its cause was traced on base-17's database (integration notes, section Read-back): the model's input
+checks are single figures measured at an ideal input transition, and the SDC's driving cell gives ``scan_in[7]``
+64.8 ps rising and 49.8 ps falling, which costs the block 43.9 ps to its first flop (57.5 ps without the driving
+cell, 101.4 ps with it). A trial that measured the model at the driving cell's transitions (kept out) turned input
+setup 3 to 9 ps pessimistic and input hold up to 9.4 ps optimistic on every input interface, with 9 failures, so it
+was dropped. A first form of the early copy moved each table by the earliest arrival less the latest (up to +13.3 ps
+optimistic, since the model's own tables lie 10.9 to 15.7 ps after the block's latest arrival at the slow corner);
+anchoring the copy at the SDC's load removed that. Anchoring the model itself the same way made its latest outputs
+up to 4.9 ps optimistic, so the model's clock-to-output tables are left as written. Before the resets' arcs were set,
+the views of these two runs failed 3 times (base) and twice (revision), the resets at both corners being the rest.
 
 Excerpt of ``build/views/base/views_check.rpt`` (base-17):
 
@@ -82,7 +87,6 @@ Excerpt of ``build/views/base/views_check.rpt`` (base-17):
 
     SLOW MODELS AGAINST THE BLOCK'S OWN PORT TIMING
       FAIL scan input setup: 8 of 9 ports more than 5 ps optimistic, most +14.0 ps at scan_in[7]
-      FAIL resets input setup: 2 of 2 ports more than 5 ps optimistic, most +249.4 ps at core_rst_n
       NOTE differences of every port in /work/main/build/views/base/work/check/ports_detail_slow.txt
 
       Model minus block in slack, ps, with the worst port (positive is optimism of the model)
@@ -94,10 +98,9 @@ Excerpt of ``build/views/base/views_check.rpt`` (base-17):
       ring in         50  +3.0 ring_in_valid         +2.6 ring_in_data[35]      -7.8 ring_in_ready         -2.6 ring_in_ready
       ring out        50  +0.2 ring_out_ready        +1.2 ring_out_ready        -10.7 ring_out_data[47]    -2.7 ring_out_data[22]
       scan            19  +14.0 scan_in[7]           -6.9 scan_in[7]            -9.8 scan_out[7]           -2.7 scan_out[8]
-      resets           2  +249.4 core_rst_n          untimed                    -                          -
+      resets           2  +3.5 core_rst_n            untimed                    -                          -
 
     FAST MODELS AGAINST THE BLOCK'S OWN PORT TIMING
-      FAIL resets input setup: 2 of 2 ports more than 5 ps optimistic, most +169.3 ps at core_rst_n
       NOTE differences of every port in /work/main/build/views/base/work/check/ports_detail_fast.txt
 
       Model minus block in slack, ps, with the worst port (positive is optimism of the model)
@@ -109,16 +112,15 @@ Excerpt of ``build/views/base/views_check.rpt`` (base-17):
       ring in         50  +1.5 ring_in_data[0]       +0.8 ring_in_data[38]      -4.5 ring_in_ready         -1.0 ring_in_ready
       ring out        50  +1.0 ring_out_ready        +0.6 ring_out_ready        -5.0 ring_out_data[44]     -1.1 ring_out_data[0]
       scan            19  +3.0 scan_in[7]            -2.8 scan_in[8]            -5.0 scan_out[1]           -1.1 scan_out[8]
-      resets           2  +169.3 core_rst_n          untimed                    -                          -
+      resets           2  +1.4 core_rst_n            untimed                    -                          -
 
-    VIEWS CHECK FAIL: 3 failures
+    VIEWS CHECK FAIL: 1 failures
 
 Excerpt of ``build/views/multihost/views_check.rpt`` (multihost-6):
 
 ::
 
     SLOW MODELS AGAINST THE BLOCK'S OWN PORT TIMING
-      FAIL resets input setup: 2 of 2 ports more than 5 ps optimistic, most +222.2 ps at core_rst_n
       NOTE differences of every port in /work/main/build/views/multihost/work/check/ports_detail_slow.txt
 
       Model minus block in slack, ps, with the worst port (positive is optimism of the model)
@@ -130,10 +132,9 @@ Excerpt of ``build/views/multihost/views_check.rpt`` (multihost-6):
       ring in         50  +2.6 ring_in_valid         +2.9 ring_in_data[47]      -7.1 ring_in_ready         -2.6 ring_in_ready
       ring out        50  +0.7 ring_out_ready        +1.2 ring_out_ready        -10.7 ring_out_data[43]    -2.7 ring_out_data[8]
       scan            19  +4.6 scan_in[7]            -3.4 scan_in[8]            -9.8 scan_out[3]           -2.7 scan_out[8]
-      resets           2  +222.2 core_rst_n          untimed                    -                          -
+      resets           2  +3.1 core_rst_n            untimed                    -                          -
 
     FAST MODELS AGAINST THE BLOCK'S OWN PORT TIMING
-      FAIL resets input setup: 2 of 2 ports more than 5 ps optimistic, most +148.0 ps at core_rst_n
       NOTE differences of every port in /work/main/build/views/multihost/work/check/ports_detail_fast.txt
 
       Model minus block in slack, ps, with the worst port (positive is optimism of the model)
@@ -145,9 +146,9 @@ Excerpt of ``build/views/multihost/views_check.rpt`` (multihost-6):
       ring in         50  +0.6 ring_in_data[2]       +0.9 ring_in_data[1]       -4.2 ring_in_ready         -1.1 ring_in_ready
       ring out        50  +1.1 ring_out_ready        +0.5 ring_out_ready        -5.0 ring_out_data[36]     -1.1 ring_out_data[30]
       scan            19  +1.3 scan_in[5]            -1.6 scan_in[8]            -6.3 scan_out[1]           -1.1 scan_out[8]
-      resets           2  +148.0 core_rst_n          untimed                    -                          -
+      resets           2  +1.3 core_rst_n            untimed                    -                          -
 
-    VIEWS CHECK FAIL: 2 failures
+    VIEWS CHECK PASS
 
 Runs base-16 and multihost-5 (cut off)
 --------------------------------------

@@ -23,5 +23,5 @@ base-15,2026-12-22,RTL f3f7bce; flow ce131e3,6 final and GDS; whole sign-off run
 multihost-4,2026-12-22,patches of commit d2d1c3b on RTL f3f7bce; flow ce131e3,6 final and GDS; whole sign-off run,93.3,0,7.7,0,0,38607,55.5,64824,make signoff from an empty build folder (2 h 50 min; peak 28.2 GB); 2 tree delay buffers trimmed; macro clocks from the busiest write-gate copy; 147 x3 lockups; 9 scan inputs buffered; 2389 + 2236 hold buffers; GRT 16.72%; DRT clean in 5 passes (56 min; 27.6 GB); own insertion 265.9 ps and port skew 24.9 ps; worst data pin 294.1 ps; scan hop +10.8 ps FF; sign-off failed only on a stale electrical pending row (removed)
 base-16,2026-12-22,commit 7c47460 (flow ce131e3),6 final and GDS; whole sign-off run (cut off),157.1,0,5.0,0,0,38607,52.7,57670,make signoff from an empty build folder on a slower machine; cut off by the machine's shutdown after the base's part: DRT clean (1 h 35 min; 25.5 GB); 6_final.odb the same file as base-14; SIGNOFF PASS 29 passed
 multihost-5,2026-12-22,patches of commit d2d1c3b on RTL f3f7bce; flow ce131e3 (commit 7c47460),6 final (cut off during sign-off),not read,not read,not read,0,0,38607,not read,not read,revision of the same cut-off run: DRT clean in 5 passes (2 h 12 min; 26.8 GB); own scripts repeat multihost-4 (insertion 265.9 ps; scan hop +10.8 ps FF; 237 lockups); sign-off verdict and wall time not read before the build folder was lost; its views (6_final.odb cb7dd9cf4a03) were built and read back before the folder was lost
-base-17,2026-12-23,RTL f3f7bce; flow ce353e5 (as ce131e3),6 final and GDS; whole sign-off run,157.1,0,5.0,0,0,38607,52.7,57670,make signoff from an empty build folder (2 h 40 min 40 s for both revisions; peak 27.8 GB); 6_final.odb the same file as base-14 and base-15; DRT clean (45 min; 24.6 GB); own scripts pass; SIGNOFF PASS 29 passed; views with the early copy: views-check fails on the resets and scan input setup only (scan_in[7] +14.0 ps)
-multihost-6,2026-12-23,patches of commit d2d1c3b on RTL f3f7bce; flow ce353e5 (as ce131e3),6 final and GDS; whole sign-off run,93.3,0,7.7,0,0,38607,55.5,64824,revision of the same make signoff (exit 0); every figure equals multihost-4; 6_final.odb 113bec9d6aef; DRT clean in 5 passes (47 min; 27.1 GB); own scripts pass; SIGNOFF PASS 30 passed; views with the early copy: views-check fails on the resets only
+base-17,2026-12-23,RTL f3f7bce; flow ce353e5 (as ce131e3),6 final and GDS; whole sign-off run,157.1,0,5.0,0,0,38607,52.7,57670,make signoff from an empty build folder (2 h 40 min 40 s for both revisions; peak 27.8 GB); 6_final.odb the same file as base-14 and base-15; DRT clean (45 min; 24.6 GB); own scripts pass; SIGNOFF PASS 29 passed; views with the early copy and the resets' bound: views-check fails only at scan input setup (scan_in[7] +14.0 ps slow)
+multihost-6,2026-12-23,patches of commit d2d1c3b on RTL f3f7bce; flow ce353e5 (as ce131e3),6 final and GDS; whole sign-off run,93.3,0,7.7,0,0,38607,55.5,64824,revision of the same make signoff (exit 0); every figure equals multihost-4; 6_final.odb 113bec9d6aef; DRT clean in 5 passes (47 min; 27.1 GB); own scripts pass; SIGNOFF PASS 30 passed; views with the early copy and the resets' bound: VIEWS CHECK PASS

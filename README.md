@@ -70,12 +70,10 @@ Still listed:
   longer after 13 write hits, which the interface allows) and bit 18 of the ERRORS counter (262,144 errored
   completions). Registers that flat synthesis merges (each bank's copy of the broadcast request) are listed for the
   rtl check as retimed, so the floorplan's per-bank input registers are one register in the layout.
-- The timing models carry no bound for the resets: the models give `core_rst_n` up to 249.4 ps of slack that the
-  block does not have (run base-17, slow corner; 222.2 ps in multihost-6), so the chip times the two resets with the
-  block flat. In the base, setup at 8 of the 9 scan inputs is more than 5 ps optimistic at the slow corner, up to
-  14.0 ps at `scan_in[7]`, whose driving cell gives it the slowest transition of the inputs while the model's input
-  checks are measured at an ideal transition. `make views-check` fails on both, `make multihost-views-check` on the
-  resets only (integration notes, sections Timing models and Read-back).
+- In the base's timing model at the slow corner, setup at 8 of the 9 scan inputs is more than 5 ps optimistic, up to
+  14.0 ps at `scan_in[7]` (run base-17): the model's input checks are measured at an ideal transition, and the SDC's
+  driving cell gives `scan_in[7]` a transition of 64.8 ps rising (integration notes, section Read-back). `make
+  views-check` fails on it; `make multihost-views-check` passes (run multihost-6, worst scan input 4.6 ps).
 
 Review row S-13 is covered for HOT_THRESHOLD during a scan (run `hotlist`) and for MIGRATE_THRESHOLD and
 DENSE_THRESHOLD written during a drain (run `drain_thresholds`, in the base bench and the revision's, commit d2d1c3b).
@@ -156,10 +154,11 @@ Release 1.1 is the commit that holds this section. What it adds to release 1.0:
 - Hand-off views of both revisions, built from the signed-off databases of runs base-17 and multihost-6 and read back
   (`make views views-check`, `make multihost-views multihost-views-check`; integration notes, section Hand-off
   views). Pins, the abstract and the models in a top, both modes' SDC and both corners' SPEF pass. The timing models
-  carry the block's derates, from derated copies of the Liberty and the SPEF in the model's session, and each corner
-  has an early copy for min analysis whose clock-to-output arcs give the block's earliest arrival. Against the block's
-  own timing at both corners, every output is pessimistic (up to 11.3 ps), and every input is within 3.8 ps except
-  the base's scan input setup at the slow corner. The resets and that scan setup stay listed under Status.
+  carry the block's derates, from derated copies of the Liberty and the SPEF in the model's session; each corner has
+  an early copy for min analysis whose clock-to-output arcs give the block's earliest arrival; and the resets' setup
+  arcs carry the block's bound without clock latency. Against the block's own timing at both corners, every output is
+  pessimistic (up to 11.3 ps) and every input within 3.8 ps of optimism, except the base's scan input setup at the
+  slow corner (listed under Status). `make multihost-views-check` passes; `make views-check` fails on that one item.
 - The setup reserve report names its groups by what they measure and adds the bypass-to-candidate paths.
 - Review row S-13 has its run (`drain_thresholds`) in both benches.
 
@@ -189,7 +188,7 @@ packages among them when they are missing.
 | `make multihost-source`, `make multihost` | the revision's sources (the patches in `eco/multihost` on a copy) and its flow to GDS |
 | `make signoff` | both revisions to GDS side by side (their detailed routes take turns on a lock), then for each revision the project's own checks on its final database (scan flush, four-state, pins against the base's, utilization and SLVT share, clock insertion and port skew, setup reserve, scan-hop hold) and a whole `signoff run` |
 | `make views`, `make multihost-views` | the hand-off views (GDS, netlists, LEF, SDC by mode, Liberty at the slow and fast corners with an early copy of each for min analysis, SPEF, pin order) of a revision's signed-off database, in `build/views` |
-| `make views-check`, `make multihost-views-check`, `make test-views-check` | the views read back as the chip reads them, with `views_check.rpt` in the views folder, and the seven broken inputs that the check and the early copy's script must reject |
+| `make views-check`, `make multihost-views-check`, `make test-views-check` | the views read back as the chip reads them, with `views_check.rpt` in the views folder, and the eight broken inputs that the check and the early copy's script must reject |
 | `make doc/kittiwake_routed.png` | the layout picture of the final database |
 
 Make `build/` a link to a folder outside the checkout to keep results between checkouts. `make signoff` from an empty
