@@ -43,6 +43,15 @@ reserve groups 165.3 / 187.0 / 373.0 / 170.9 ps (base, against 100 ps) and 185.0
 is 113bec9d6aef..., and the cut-off repeat's was cb7dd9cf4a03...; multihost-4's was not recorded. The two files give
 the same figures, down to the views below, so the difference was not traced further.
 
+Release runs on the same databases, each with its own output folder:
+
+::
+
+    signoff run signoff/kittiwake.toml -D variant=base --release --out build/signoff/base_release
+    SIGNOFF PASS kittiwake: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run signoff/kittiwake_multihost.toml -D variant=multihost --release --out build/signoff/multihost_release
+    SIGNOFF PASS kittiwake_multihost: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Views and read-back
 -------------------
 

@@ -162,11 +162,11 @@ Release 1.1 is the commit that holds this section. What it adds to release 1.0:
 - The setup reserve report names its groups by what they measure and adds the bypass-to-candidate paths.
 - Review row S-13 has its run (`drain_thresholds`) in both benches.
 
-`signoff run signoff/kittiwake.toml -D variant=base --release` on run base-15's database: `SIGNOFF PASS kittiwake: 29
+`signoff run signoff/kittiwake.toml -D variant=base --release` on run base-17's database: `SIGNOFF PASS kittiwake: 29
 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. `signoff run signoff/kittiwake_multihost.toml -D
-variant=multihost --release` on run multihost-4's database, with signoff/pending empty: `SIGNOFF PASS
-kittiwake_multihost: 30 passed; not applicable: antenna, rebuilt, levels, faults`. Runs base-17 and multihost-6 gave
-every figure of those databases again; the release runs were not repeated on them.
+variant=multihost --release` on run multihost-6's database, with signoff/pending empty: `SIGNOFF PASS
+kittiwake_multihost: 30 passed; not applicable: antenna, rebuilt, levels, faults`. Both gave the same verdicts on
+the databases of runs base-15 and multihost-4.
 
 An earlier repeat of `make signoff` (runs base-16 and multihost-5, commit 7c47460) was cut off when its machine was
 shut down: the base passed (`SIGNOFF PASS kittiwake: 29 passed`), the revision's detailed route was clean and its own
