@@ -393,7 +393,7 @@ Review of the multi-host revision
 The multi-host revision's plan was given to one reviewer who had no part in the revision and who worked only from the
 requirements and the revised plan. The reviewer worked the concrete cases in the table through it and rechecked the
 revision's arithmetic. Every fix below is now in the plan and the interface. The runs named are those of the
-revision's bench, which is not built yet.
+revision's bench.
 
 .. list-table::
    :header-rows: 1

@@ -274,7 +274,8 @@ its command until the transfer of its completion. ``cpl_ready`` is high whenever
      - ID freed, COMPLETIONS and ERRORS counted, the slot becomes INVALID if it still holds that line
 
 After a core reset, no command is sent for QUARANTINE core cycles, counted from the cycle in which the core first holds
-a configuration again. Every completion in that time is dropped, and so is every page drained in it.
+a configuration again. Every completion in that time is dropped, and so is every page drained in it. A QUARANTINE write
+during the quarantine applies to it, so it can end or lengthen it, and a write after its end starts none.
 
 Line cache
 ----------
@@ -310,7 +311,7 @@ still has its fill outstanding, so it can't be given to another line until that 
 Hit rules, for a read of line L accepted in cycle t:
 
 * it must miss if any write of L was accepted before t and after the fill command of L that made the way VALID;
-* it must miss if the slot was allocated to another line by a fill command sent before t;
+* it must miss if the slot was allocated to another line by a fill command first presented before t;
 * it must hit if a fill of L completed without error at least 1,024 cycles before t, no write of L was accepted from
   128 cycles before that fill command was first presented, the slot was not allocated to another line since, and
   REDIRECT_ENABLE is 1;
@@ -367,7 +368,8 @@ low for as long as a counter read takes to cross to the core.
      - STATUS
      - ro
      - 0
-     - bit 0 the core holds the current configuration (0 while the core is in reset)
+     - bit 0 the core holds the current configuration (0 from at most three ``ring_clk`` cycles after a core reset
+       takes effect until the core holds a configuration again)
    * - 0x10 to 0x1A
      - counters
      - ro
@@ -404,10 +406,10 @@ but their difference over an epoch is exactly the number of pages kept for its d
      - offers refused, and kept pages pushed out by a higher key
    * - 0x15
      - MIGRATIONS
-     - migrate commands sent
+     - migrate commands transferred
    * - 0x16
      - FILLS
-     - fill commands sent
+     - fill commands transferred
    * - 0x17
      - COMPLETIONS
      - completions of outstanding commands
@@ -458,9 +460,10 @@ Requests that meet
 
 * Two requests to one page-table set, back to back: the second sees the first's update (count, bitmap, replacement).
 * A read and a write of one line: a read accepted after a write misses; a read accepted before it may hit.
-* A write and a fill of one line: a write accepted after the fill command cancels the fill; the way is not used by
-  another line before that fill completes. A write accepted before the allocation leaves the fill alone, and the
-  integration notes make the front end order the two.
+* A write and a fill of one line: a write accepted from the cycle in which the fill command is first presented cancels
+  the fill, and one accepted in the 128 cycles before may cancel it; the way is not used by another line before that
+  fill completes. A write accepted before the allocation leaves the fill alone, and the integration notes make the
+  front end order the two.
 * A fill completion and a write of its line in the same cycle, or a few cycles apart: the way ends INVALID; no read
   accepted after the write hits.
 * An errored or unknown completion: as in the completion table; neither makes a way VALID.

@@ -749,7 +749,7 @@ of four, so we keep it.
 Multi-host revision
 -------------------
 
-The final RTL drop, not built yet, lets up to four hosts share the expander. It adds a per-host migration token bucket
+The final RTL drop lets up to four hosts share the expander. It adds a per-host migration token bucket
 refilled once per epoch, keeps the host ID in two spare bits of each page-table way, and widens the hot-list key with a
 popcount density class and the host. What the neighbours and firmware see is given in *Kittiwake-MTE interface*,
 section Multi-host revision. The host ID arrives on the existing ``obs_host`` pins and the new registers use the
