@@ -191,7 +191,8 @@ four-state: $(SCAN_ODB)
 	SOURCE=rtl DESIGN=$(KW_DESIGN) OUT=$(DFT_BUILD)/four_state_rtl openroad -no_splash -exit scripts/four_state.tcl
 	SOURCE=$(SCAN_ODB) OUT=$(DFT_BUILD)/four_state_netlist openroad -no_splash -exit scripts/four_state.tcl
 
-# Both checks must reject a netlist with two chains crossed and one with an unreset control output.
+# Both checks must reject a netlist with two chains crossed and one with an unreset control output,
+# and the four-state check one whose ring reset synchronizer asserts late.
 test-dft-checks: $(RESULTS)/3_place.odb $(RESULTS)/1_synth.odb
 	@mkdir -p $(DFT_BUILD)/cases
 	ODB=$(RESULTS)/3_place.odb CHAINS=$(RESULTS)/scan_chains.txt BAD_ODB=$(DFT_BUILD)/cases/scan_crossed.odb \
@@ -205,6 +206,12 @@ test-dft-checks: $(RESULTS)/3_place.odb $(RESULTS)/1_synth.odb
 	! SOURCE=$(DFT_BUILD)/cases/four_state_unreset.odb OUT=$(DFT_BUILD)/cases/four_state_unreset \
 		openroad -no_splash -exit scripts/four_state.tcl > $(DFT_BUILD)/cases/four_state_unreset.log
 	grep "FOUR STATE FAIL: .*unknown after reset: cpl_ready" $(DFT_BUILD)/cases/four_state_unreset.log
+	ODB=$(RESULTS)/1_synth.odb BAD_ODB=$(DFT_BUILD)/cases/ring_reset_late.odb \
+		openroad -no_splash -exit tests/cases/ring_reset_late.tcl
+	! SOURCE=$(DFT_BUILD)/cases/ring_reset_late.odb OUT=$(DFT_BUILD)/cases/ring_reset_late \
+		openroad -no_splash -exit scripts/four_state.tcl > $(DFT_BUILD)/cases/ring_reset_late.log
+	grep "FOUR STATE FAIL: .*core_first: .*obs_ready not low in [0-9]* samples .*before the ring reset ended" \
+		$(DFT_BUILD)/cases/ring_reset_late.log
 
 # FUNCTION CHECKS AND CI
 # The README's test command. The function checks and the flow through placement run side by side.

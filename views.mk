@@ -135,8 +135,8 @@ multihost-views-check:
 # functional SDC without ring_clk that names a missing register, a SPEF with one net
 # removed and another renamed, a model whose rdr_valid arc is 150 ps early, and an early
 # model whose rdr_valid arc is 150 ps late; and scripts/early_model.py must refuse
-# arrivals without rdr_valid and a bound on an output. Each case runs only the steps that
-# read its view.
+# arrivals without rdr_valid, a bound on an output and a bound arc on core_rst_n's falling
+# edge given as untimed. Each case runs only the steps that read its view.
 VIEWS_TESTS = build/views_tests
 VIEWS_TEST_RUN = $(VIEWS_ORFS) WORK_HOME=$(VIEWS_TESTS)/work run RUN_SCRIPT=scripts/views_check.tcl
 test-views-check:
@@ -200,4 +200,13 @@ test-views-check:
 	! $(PYTHON) scripts/early_model.py --model $(VIEWS_TESTS)/cases/bound_output.lib \
 		--arrivals $(VIEWS_WORK)/model_slow_arrivals.txt --bounds $(VIEWS_TESTS)/cases/bound_output.txt \
 		--early $(VIEWS_TESTS)/cases/bound_output_early.lib > $(VIEWS_TESTS)/cases/bound_output.log 2>&1
-	grep "bounded inputs without a setup arc to set, such as obs_ready core_clk" $(VIEWS_TESTS)/cases/bound_output.log
+	grep "bounded inputs without a setup or recovery arc to set, such as obs_ready core_clk" \
+		$(VIEWS_TESTS)/cases/bound_output.log
+
+	awk '$$1 == "core_rst_n" {$$4 = "-"} {print}' $(VIEWS_WORK)/model_slow_bounds.txt > $(VIEWS_TESTS)/cases/edge_untimed.txt
+	cp $(VIEWS_OUT)/kittiwake_slow.lib $(VIEWS_TESTS)/cases/edge_untimed.lib
+	! $(PYTHON) scripts/early_model.py --model $(VIEWS_TESTS)/cases/edge_untimed.lib \
+		--arrivals $(VIEWS_WORK)/model_slow_arrivals.txt --bounds $(VIEWS_TESTS)/cases/edge_untimed.txt \
+		--early $(VIEWS_TESTS)/cases/edge_untimed_early.lib > $(VIEWS_TESTS)/cases/edge_untimed.log 2>&1
+	grep "core_rst_n has a setup_rising fall_constraint for an edge that the block does not time" \
+		$(VIEWS_TESTS)/cases/edge_untimed.log

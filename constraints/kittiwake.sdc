@@ -117,8 +117,9 @@ if {$sdc_mode eq "flow"} {
   set_max_delay [expr {$ring_period - $ring_budget}] -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
-# The resets are asserted and released with no relation to either clock and reach only
-# their synchronizers' first stages, so only their wire length is bounded.
+# The resets are asserted and released with no relation to either clock. core_rst_n reaches
+# only its synchronizer's first stage, and ring_rst_n only the asynchronous clears of its
+# synchronizer's two flops, so only their wire length is bounded.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 # Hold has no meaning for an asynchronous input.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

@@ -112,8 +112,10 @@ budgets count from the mean clock arrival at the block's registers, the chip clo
 registers at that same time for the budgets to add up.
 
 ``core_rst_n`` and ``ring_rst_n`` are active low and may change at any time, because each is taken into its own domain
-by a two-stage synchronizer. A core reset of one core cycle has the full effect. After a ring reset the core runs on
-the ring registers' reset values, so firmware must write the configuration again.
+by a two-stage synchronizer. Each reset is held for at least two cycles of its own clock, and a shorter ``core_rst_n``
+pulse may be missed. ``ring_rst_n`` clears its synchronizer as soon as it falls, so the ring node is reset from the
+first or second ``ring_clk`` edge after the pin falls, and its ports come only from flops. After a ring reset the core
+runs on the ring registers' reset values, so firmware must write the configuration again.
 
 Transaction layer
 -----------------

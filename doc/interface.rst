@@ -29,8 +29,11 @@ Clocks and resets
      - ``scan_*``
 
 ``core_rst_n`` and ``ring_rst_n`` are active low and may be asserted and released at any time, for at least two cycles
-of their own clock. Each is synchronized inside the block by two flops of its own clock, so its effect starts and ends
-two or three cycles after the pin changes. A shorter pulse may be missed. Every port below is gated by the synchronized reset.
+of their own clock. Each is synchronized inside the block by two flops of its own clock. The effect of ``core_rst_n``
+starts and ends two or three ``core_clk`` cycles after the pin changes, and a shorter pulse may be missed.
+``ring_rst_n`` clears its synchronizer as soon as it falls, so its effect starts at the first or second ``ring_clk``
+edge after the pin falls and ends two or three ``ring_clk`` cycles after the pin rises. Every port below is gated by the
+synchronized reset.
 
 Ports
 -----

@@ -76,7 +76,9 @@ Units
 
 Every unit runs on ``core_clk`` except ``kw_ring_node``, which holds both domains. SRAMs, clock gates, synchronizers and
 pipeline register chains are instantiated only through ``kw_sram_*``, ``kw_regfile_*``, ``kw_clock_gate``, ``kw_sync``
-and ``kw_pipe``. Every flop has a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset.
+and ``kw_pipe``. Every flop has a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset. The
+two flops of the ring reset's synchronizer (``kw_reset_sync``) are the exception: the pin clears them at once, and they
+are on no scan chain.
 
 After a core reset every macro bank writes zero to its 256 sets, one per cycle, and then raises ``init_done``. The
 ingress keeps ``obs_ready`` low until all six banks are done and the core holds a configuration.
@@ -328,7 +330,12 @@ Resets
 ------
 
 Each reset pin is taken into its own domain by a two-stage synchronizer, and only the synchronized reset gates the
-ports. What each reset does at the ports is given in *Kittiwake-MTE interface*, section Resets.
+ports. ``core_rst_n`` enters its synchronizer's first stage, so the core reset starts and ends two or three core cycles
+after the pin changes. ``ring_rst_n`` clears both flops of its synchronizer at once and is released through them, so
+the ring node is reset from the first ``ring_clk`` edge after the pin falls. The node then starts no configuration copy
+or counter read once the pin is low, and at power-up, whichever reset ends first, the core never takes a copy that the
+node started from its power-up state. What each reset does at the ports is given in *Kittiwake-MTE interface*, section
+Resets.
 
 A core reset alone clears every valid flag in the core pipelines, so redirects in flight are cancelled and no command
 or credit survives. The request, probe, candidate and update queues empty, the ID table forgets its outstanding

@@ -59,11 +59,12 @@ module kittiwake
     .q     (core_rst_n_sync)
   );
 
-  kw_sync #(.RESET_VALUE(1'b0)) u_ring_reset_sync (
-    .clk   (ring_clk),
-    .reset (1'b0),
-    .d     (ring_rst_n),
-    .q     (ring_rst_n_sync)
+  // The ring reset asserts at once, so the ring node can start no copy or counter read after the pin falls, and the core
+  // takes no request that the node started before its reset.
+  kw_reset_sync u_ring_reset_sync (
+    .clk        (ring_clk),
+    .rst_n      (ring_rst_n),
+    .rst_n_sync (ring_rst_n_sync)
   );
 
   assign core_reset = ~core_rst_n_sync;

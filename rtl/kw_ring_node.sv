@@ -402,7 +402,8 @@ module kw_ring_node
     end
   end
 
-  assign ring_out_valid = out_valid & ~ring_reset;
+  // Ports come from flops alone: the ring reset asserts asynchronously, and these flops are cleared at the first edge.
+  assign ring_out_valid = out_valid;
   assign ring_out_data = out_flit;
 
   // INPUT READY
@@ -411,7 +412,7 @@ module kw_ring_node
   logic [2:0] occupancy_next;
   logic       input_ready;
 
-  assign ring_in_ready = input_ready & ~ring_reset;
+  assign ring_in_ready = input_ready;
 
   assign occupancy_next = 3'(in_valid && !in_take) + 3'(ring_in_valid && ring_in_ready)
                           + 3'(out_valid) + 3'(skid_valid) + 3'(enqueue) - 3'(out_take);

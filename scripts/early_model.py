@@ -12,13 +12,16 @@ left as they are, since the hold checks already come from the min analysis. The 
 own clock-to-output tables are not changed; the script reports how far they lie from the
 latest arrival.
 
-An input bounded by set_max_delay -ignore_clock_latency (the resets) gets a setup arc
-that counts the clock's insertion delay, which the bound leaves out. With --bounds, the
-script sets those arcs, in the model and in its early copy, to the bound less the
-input's slack as the same session measured it.
+An input bounded by set_max_delay -ignore_clock_latency (the resets) gets a setup arc,
+or a recovery arc where it reaches only asynchronous clears, that counts the clock's
+insertion delay, which the bound leaves out. With --bounds, the script sets those arcs,
+in the model and in its early copy, to the bound less the input's slack as the same
+session measured it. An edge that the block does not time ('-' in the bounds, such as
+the asserting edge of an asynchronous clear) must have no such table in the model.
 
 The script fails on any output arc that it cannot move, on any measurement that no arc
-takes, and on a bounded input without a setup arc.
+takes, on a bounded input without its setup or recovery arc, and on such an arc for an
+edge that the block does not time.
 """
 import argparse
 import bisect
@@ -37,6 +40,7 @@ VALUES = re.compile(r'^(\s*values\s*\(\s*")([^"]+)("\s*\)\s*;.*)$')
 LIBRARY = re.compile(r'^(\s*library\s*\(\s*"?)([^")]+?)("?\s*\).*)$')
 TIMING = re.compile(r"^\s*timing\s*\(")
 EDGE_TYPES = {"rising_edge", "falling_edge"}
+BOUNDED_TYPES = {"setup_rising", "recovery_rising"}
 
 
 def read_arrivals(path):
@@ -59,7 +63,8 @@ def read_arrivals(path):
 
 
 def read_bounds(path):
-    """(port, clock) -> (rise, fall) setup arcs in ps, for inputs bounded without clock latency."""
+    """(port, clock) -> (rise, fall) setup or recovery arcs in ps, None for an edge without a timed path, for
+    inputs bounded without clock latency."""
     bounds = {}
     for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
@@ -68,9 +73,12 @@ def read_bounds(path):
         if len(fields) != 4:
             sys.exit(f"{path}:{number}: line not understood: {line}")
         try:
-            bounds[(fields[0], fields[1])] = (float(fields[2]), float(fields[3]))
+            arcs = tuple(None if field == "-" else float(field) for field in fields[2:])
         except ValueError:
-            sys.exit(f"{path}:{number}: setup arcs not numbers: {line}")
+            sys.exit(f"{path}:{number}: setup arcs neither numbers nor '-': {line}")
+        if arcs == (None, None):
+            sys.exit(f"{path}:{number}: no edge timed: {line}")
+        bounds[(fields[0], fields[1])] = arcs
     return bounds
 
 
@@ -142,12 +150,15 @@ def anchored(model, arrivals, pick, suffix, bounds):
                 line = f"{head}{','.join(f'{value + move:.5f}' for value in values)}{tail}\n"
             used.add(key)
             moves.append(move)
-        elif VALUES.match(line) and (pin, related) in bounds and timing_type == "setup_rising" \
+        elif VALUES.match(line) and (pin, related) in bounds and timing_type in BOUNDED_TYPES \
                 and table in {"rise_constraint", "fall_constraint"}:
             if direction != "input":
                 sys.exit(f"{model}:{number}: {pin} is bounded but is no input")
             head, _, tail = VALUES.match(line).groups()
             value = bounds[(pin, related)][0 if table == "rise_constraint" else 1]
+            if value is None:
+                sys.exit(f"{model}:{number}: {pin} has a {timing_type} {table} for an edge that the block "
+                         "does not time")
             line = f"{head}{value:.5f}{tail}\n"
             bounded.add((pin, related, table))
         result.append(line)
@@ -156,10 +167,12 @@ def anchored(model, arrivals, pick, suffix, bounds):
     unused = sorted(set(arrivals) - used)
     if unused:
         sys.exit(f"{model}: {len(unused)} measured arrivals without an arc, such as {' '.join(unused[0])}")
-    unset = sorted(key for key in bounds for table in ("rise_constraint", "fall_constraint")
-                   if (*key, table) not in bounded)
+    tables = ("rise_constraint", "fall_constraint")
+    unset = sorted(key for key, arcs in bounds.items() for table, value in zip(tables, arcs)
+                   if value is not None and (*key, table) not in bounded)
     if unset:
-        sys.exit(f"{model}: {len(unset)} bounded inputs without a setup arc to set, such as {' '.join(unset[0])}")
+        sys.exit(f"{model}: {len(unset)} bounded inputs without a setup or recovery arc to set, "
+                 f"such as {' '.join(unset[0])}")
     return "".join(result), moves
 
 
@@ -181,8 +194,9 @@ def main():
           f"{-min(late_moves):+.1f} ps from the latest arrival, left as written")
     print(f"EARLY COPY {args.early}: {len(early_moves)} tables moved by {min(early_moves):+.1f} to "
           f"{max(early_moves):+.1f} ps to the earliest arrival")
-    for (port, clock), (rise, fall) in sorted(bounds.items()):
-        print(f"BOUNDED {port} setup to {clock} set to {rise:.1f} / {fall:.1f} ps in both")
+    for (port, clock), arcs in sorted(bounds.items()):
+        rise, fall = ("-" if value is None else f"{value:.1f}" for value in arcs)
+        print(f"BOUNDED {port} setup or recovery to {clock} set to {rise} / {fall} ps in both")
 
 
 if __name__ == "__main__":

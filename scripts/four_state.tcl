@@ -49,23 +49,31 @@ try {
       tests/four_state_tb.sv {*}$design {*}$macros $out/cells.v {*}$models >& $out/compile.log}]} {
     error "iverilog failed, see $out/compile.log"
   }
-  set status 0
-  if {[catch {exec vvp -n $out/four_state.vvp >& $out/simulation.log} message options]} {
-    set status [lindex [dict get $options -errorcode] end]
+  # Both release orders from power-up, each in a run of its own: the ring reset first, then
+  # the core reset first with the ring reset held past the clearing walk.
+  set results {}
+  foreach order {ring_first core_first} {
+    set log_file $out/simulation_$order.log
+    set status 0
+    if {[catch {exec vvp -n $out/four_state.vvp +order=$order >& $log_file} message options]} {
+      set status [lindex [dict get $options -errorcode] end]
+    }
+    set handle [open $log_file]
+    set log [read $handle]
+    close $handle
+    puts -nonewline $log
+    if {![regexp -line {^RESULT (PASS|FAIL)(.*)$} $log -> result details]} {
+      error "the simulation of $source, $order, gave no result (vvp status $status), see $log_file"
+    }
+    if {[regexp -line {^(ERROR|FATAL).*$} $log line]} {
+      error "$source, $order: $line"
+    }
+    if {$result ne "PASS"} {
+      error "$source, $order: [string range $details 2 end], see $log_file"
+    }
+    lappend results [string range $details 2 end]
   }
-  set handle [open $out/simulation.log]
-  set log [read $handle]
-  close $handle
-  puts -nonewline $log
-  if {![regexp -line {^RESULT (PASS|FAIL)(.*)$} $log -> result details]} {
-    error "the simulation of $source gave no result (vvp status $status), see $out/simulation.log"
-  }
-  if {[regexp -line {^(ERROR|FATAL).*$} $log line]} {
-    error "$source: $line"
-  }
-  if {$result ne "PASS"} {
-    error "$source, [string range $details 2 end], see $out/simulation.log"
-  }
+  set details ": [join $results {; }]"
 
   puts "FOUR STATE PASS: $source, [string range $details 2 end], [expr {[clock seconds] - $started}] s"
   exit 0

@@ -116,7 +116,8 @@ if {$step eq "arrivals"} {
     utl::error FLW 958 "$::env(MODEL_SDC) bounds no input by set_max_delay -ignore_clock_latency"
   }
   set handle [open $::env(MODEL_BOUNDS) w]
-  puts $handle "# port clock rise fall: setup arc (ps) of an input bounded without clock latency, from $::env(MODEL_SDC)"
+  puts $handle "# port clock rise fall: setup or recovery arc (ps) of an input bounded without clock\
+    latency, '-' for an edge without a timed path, from $::env(MODEL_SDC)"
   foreach {port bound} $bounds {
     set object [get_ports $port]
     set end [lindex [find_timing_paths -from $object -path_delay max] 0]
@@ -126,8 +127,14 @@ if {$step eq "arrivals"} {
     set_input_delay 0 -clock [get_property $end startpoint_clock] $object
     set margins {}
     set clocks {}
+    # An input that reaches only asynchronous clears (ring_rst_n) is checked on its release
+    # alone: its other edge has no timed path and is written as '-'.
     foreach edge {rise fall} {
       set end [lindex [find_timing_paths -${edge}_from $object -path_delay max] 0]
+      if {$end eq ""} {
+        lappend margins -
+        continue
+      }
       lappend clocks [get_name [get_property $end endpoint_clock]]
       lappend margins [format %.4f [expr {$bound - [$end slack] * 1e12}]]
     }

@@ -60,14 +60,14 @@ scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset_sync.stage"]
 modes = ["func"]
-reason = "core_rst_n is asserted asynchronously and released through its own two-stage synchronizer"
+reason = "core_rst_n enters the first stage of its own two-stage synchronizer, so the core reset starts and ends two or three core cycles after the pin changes"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.stage"]
 modes = ["func"]
-reason = "ring_rst_n is asserted asynchronously and released through its own two-stage synchronizer"
+reason = "ring_rst_n clears both flops of its own two-stage synchronizer at once and is released through them"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -79,7 +79,7 @@ reason = "four-phase request and acknowledge of the configuration mirror and the
 scheme = "qualified"
 from = ["u_ring_node.config_hold"]
 to = ["u_ring_node.u_config_mirror.config_out"]
-reason = "configuration held in the ring domain while config_valid is high, taken in the core domain after config_valid is synchronized"
+reason = "configuration loaded into config_hold when a copy starts and held while config_request is high, until the acknowledge returns; the core takes it one cycle after config_request is synchronized"
 
 [[crossing]]
 scheme = "qualified"

@@ -479,7 +479,7 @@ module kittiwake_tb;
   localparam int COUNTER_SLACK = 40;
 
   always @(posedge ring_clk) begin
-    automatic bit in_reset = ring_assert_at > ring_release_at ? ring_cycle >= ring_assert_at + 3 : ring_cycle <= ring_release_at + 1 && ring_cycle >= ring_assert_at + 3;
+    automatic bit in_reset = ring_assert_at > ring_release_at ? ring_cycle >= ring_assert_at + 1 : ring_cycle <= ring_release_at + 1 && ring_cycle >= ring_assert_at + 1;
 
     if (started && in_reset && (ring_in_ready === 1'b1 || ring_out_valid === 1'b1))
       fail("ring_in_ready or ring_out_valid high while the ring is in reset");

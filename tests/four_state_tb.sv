@@ -1,10 +1,17 @@
-// Four-state check that no control output of kittiwake is unknown after reset.
+// Four-state check that no control output of kittiwake is unknown after reset, in two release orders from
+// power-up: +order=ring_first (the default) releases the ring reset first and the core reset a core cycle later;
+// +order=core_first releases the core reset after two core cycles and holds the ring reset past the clearing walk,
+// and obs_ready must then stay low until the ring reset has ended.
 `timescale 1ns/1ps
 
 module four_state_tb;
 
   localparam int IDLE_CYCLES = 400;
   localparam int SIGNALS = 15;
+  // core_first: the ring reset is held for this many core cycles after the core reset ends, past the 256-cycle walk.
+  localparam int RING_HOLD_CYCLES = 480;
+  // The ring reset ends two ring cycles after its pin rises, so obs_ready may not rise before then.
+  localparam real RING_RELEASE_NS = 8.0;
 
   logic        core_clk = 1'b0;
   logic        ring_clk = 1'b0;
@@ -132,6 +139,38 @@ module four_state_tb;
     end
   end
 
+  // OBS_READY BEFORE THE RING'S COPY
+  // While the ring is in reset it sends no configuration, so the core, which holds none after its own reset, must keep
+  // obs_ready low.
+  string order;
+  real   ring_release_ns = -1.0;
+  int    early_ready = 0;
+  real   early_ready_ns;
+
+  always @(negedge core_clk) begin
+    if (core_checking && obs_ready !== 1'b0 && (ring_release_ns < 0.0 || $realtime < ring_release_ns + RING_RELEASE_NS)
+        && order == "core_first") begin
+      if (early_ready == 0) begin
+        early_ready_ns = $realtime;
+      end
+      early_ready++;
+    end
+  end
+
+  // Outputs are checked from the fourth cycle of each clock after the core reset ends.
+  task automatic start_checking();
+    fork
+      begin
+        repeat (4) @(negedge core_clk);
+        core_checking = 1'b1;
+      end
+      begin
+        repeat (4) @(negedge ring_clk);
+        ring_checking = 1'b1;
+      end
+    join
+  endtask
+
   // STIMULUS
   int   accepted_after = -1;
   int   redirect_delay = -1;
@@ -143,22 +182,30 @@ module four_state_tb;
     end
 
     // RESET
-    // Both resets are held for six ring cycles, about nineteen core cycles.
-    repeat (6) @(posedge ring_clk);
-    @(negedge ring_clk);
-    ring_rst_n = 1'b1;
-    @(negedge core_clk);
-    core_rst_n = 1'b1;
-    fork
-      begin
-        repeat (4) @(negedge core_clk);
-        core_checking = 1'b1;
-      end
-      begin
-        repeat (4) @(negedge ring_clk);
-        ring_checking = 1'b1;
-      end
-    join
+    if (!$value$plusargs("order=%s", order)) begin
+      order = "ring_first";
+    end
+    if (order == "ring_first") begin
+      // Both resets are held for six ring cycles, about nineteen core cycles.
+      repeat (6) @(posedge ring_clk);
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      start_checking();
+    end else if (order == "core_first") begin
+      // The core reset ends after two core cycles and a fraction; the ring reset is held while the core clears its
+      // tables, so the ring's ports are checked while it is in reset too.
+      #3.0;
+      core_rst_n = 1'b1;
+      start_checking();
+      repeat (RING_HOLD_CYCLES) @(negedge core_clk);
+      ring_rst_n = 1'b1;
+      ring_release_ns = $realtime;
+    end else begin
+      $display("RESULT FAIL: unknown order '%0s'", order);
+      $finish;
+    end
 
     // IDLE
     repeat (IDLE_CYCLES) @(negedge core_clk);
@@ -172,7 +219,7 @@ module four_state_tb;
     obs_tag = 16'h5a3c;
     for (int cycles = 0; cycles < 4000 && accepted_after < 0; cycles++) begin
       if (obs_ready === 1'b1) begin
-        accepted_after = IDLE_CYCLES + cycles + 4;
+        accepted_after = IDLE_CYCLES + cycles + (order == "ring_first" ? 4 : 0);
       end else begin
         @(negedge core_clk);
       end
@@ -225,6 +272,11 @@ module four_state_tb;
       if (unknown != "") begin
         problems = {"unknown after reset: ", unknown};
       end
+      if (early_ready > 0) begin
+        problems = {problems, problems == "" ? "" : "; ",
+                    $sformatf("obs_ready not low in %0d samples from %0.3f ns, before the ring reset ended", early_ready,
+                              early_ready_ns)};
+      end
       if (accepted_after < 0) begin
         problems = {problems, problems == "" ? "" : "; ", $sformatf("request never accepted, obs_ready %b", obs_ready)};
       end else if (redirect_delay < 0) begin
@@ -236,8 +288,8 @@ module four_state_tb;
         problems = {problems, problems == "" ? "" : "; ", "no response to the STATUS read"};
       end
       if (problems == "") begin
-        $display("RESULT PASS: %0d core and %0d ring cycles checked, request accepted %0d cycles after reset, redirect in cycle t+%0d",
-                 core_checked, ring_checked, accepted_after, redirect_delay + 1);
+        $display("RESULT PASS: %0s, %0d core and %0d ring cycles checked, request accepted %0d cycles after the last reset, redirect in cycle t+%0d",
+                 order, core_checked, ring_checked, accepted_after, redirect_delay + 1);
       end else begin
         $display("RESULT FAIL: %0s", problems);
       end

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/kittiwake.sv b/rtl/kittiwake.sv
 --- a/rtl/kittiwake.sv
 +++ b/rtl/kittiwake.sv
-@@ -73,12 +73,14 @@
+@@ -74,12 +74,14 @@
    assign scan_out = '0;
  
    // RING NODE AND CONFIGURATION
@@ -22,7 +22,7 @@ diff -ruN a/rtl/kittiwake.sv b/rtl/kittiwake.sv
  
    kw_ring_node u_ring_node (
      .ring_clk       (ring_clk),
-@@ -94,15 +96,16 @@
+@@ -95,15 +97,16 @@
      .scan_en        (scan_en),
      .config_valid   (config_valid_west),
      .config_out     (config_west),
@@ -42,7 +42,7 @@ diff -ruN a/rtl/kittiwake.sv b/rtl/kittiwake.sv
    );
  
    kw_pipe #(.WIDTH($bits(events_t)), .STAGES(2)) u_events_pipe (
-@@ -211,6 +214,7 @@
+@@ -212,6 +215,7 @@
        .scan_done        (scan_done[bank]),
        .root_key         (root_key),
        .root_full        (root_full),
@@ -50,7 +50,7 @@ diff -ruN a/rtl/kittiwake.sv b/rtl/kittiwake.sv
        .cand_valid       (bank_cand_valid[bank]),
        .cand             (bank_cand[bank]),
        .cand_credit      (bank_cand_credit[bank]),
-@@ -260,6 +264,7 @@
+@@ -261,6 +265,7 @@
    // HOT-LIST
    logic       pop_valid;
    candidate_t pop;
@@ -58,7 +58,7 @@ diff -ruN a/rtl/kittiwake.sv b/rtl/kittiwake.sv
    logic       pop_ready;
  
    kw_heap #(.FLOP_LEVELS(HEAP_FLOP_LEVELS)) u_heap (
-@@ -275,6 +280,7 @@
+@@ -276,6 +281,7 @@
      .idle           (heap_idle),
      .pop_valid      (pop_valid),
      .pop            (pop),
@@ -66,7 +66,7 @@ diff -ruN a/rtl/kittiwake.sv b/rtl/kittiwake.sv
      .pop_ready      (pop_ready),
      .root_key       (root_key),
      .root_full      (root_full),
-@@ -305,8 +311,11 @@
+@@ -306,8 +312,11 @@
      .migrate_threshold (config_core.migrate_threshold),
      .dense_threshold   (config_core.dense_threshold),
      .quarantine        (config_core.quarantine),
@@ -78,7 +78,7 @@ diff -ruN a/rtl/kittiwake.sv b/rtl/kittiwake.sv
      .pop_ready         (pop_ready),
      .idle              (migrate_idle),
      .probe_valid       (probe_valid),
-@@ -342,7 +351,10 @@
+@@ -343,7 +352,10 @@
      .event_fill        (events.fill),
      .event_completion  (events.completion),
      .event_drop        (events.drop),

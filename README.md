@@ -188,7 +188,7 @@ packages among them when they are missing.
 | `make multihost-source`, `make multihost` | the revision's sources (the patches in `eco/multihost` on a copy) and its flow to GDS |
 | `make signoff` | both revisions to GDS side by side (their detailed routes take turns on a lock), then for each revision the project's own checks on its final database (scan flush, four-state, pins against the base's, utilization and SLVT share, clock insertion and port skew, setup reserve, scan-hop hold) and a whole `signoff run` |
 | `make views`, `make multihost-views` | the hand-off views (GDS, netlists, LEF, SDC by mode, Liberty at the slow and fast corners with an early copy of each for min analysis, SPEF, pin order) of a revision's signed-off database, in `build/views` |
-| `make views-check`, `make multihost-views-check`, `make test-views-check` | the views read back as the chip reads them, with `views_check.rpt` in the views folder, and the eight broken inputs that the check and the early copy's script must reject |
+| `make views-check`, `make multihost-views-check`, `make test-views-check` | the views read back as the chip reads them, with `views_check.rpt` in the views folder, and the nine broken inputs that the check and the early copy's script must reject |
 | `make doc/kittiwake_routed.png` | the layout picture of the final database |
 
 Make `build/` a link to a folder outside the checkout to keep results between checkouts. `make signoff` from an empty
