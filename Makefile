@@ -15,7 +15,7 @@ MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64 fake
 
 # The platform sets DONT_USE_CELLS itself, so the additions go on the command line.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
-FLOW_CONFIG ?= flow/config.mk
+FLOW_CONFIG ?= flow/base.mk
 # The flow's steps of one stage share files, so they run one at a time even under make -j.
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(VARIANT) \
@@ -106,10 +106,13 @@ ECO_RESULTS = $(FLOW_BUILD)/results/asap7/kittiwake/$(ECO_VARIANT)
 
 SIGNOFF_VARIANT ?= $(VARIANT)
 SIGNOFF_RESULTS = $(FLOW_BUILD)/results/asap7/kittiwake/$(SIGNOFF_VARIANT)
-$(eval $(call content_stamp,eco,$(RESULTS)/6_final.gds flow/eco.tcl))
+# ECO_SCRIPT is flow/eco.tcl (repair with rerouting) or flow/eco_vt.tcl (flavour swaps of
+# the same footprint, with no cell moved and no wire changed).
+ECO_SCRIPT ?= flow/eco.tcl
+$(eval $(call content_stamp,eco,$(RESULTS)/6_final.gds $(ECO_SCRIPT) flow/eco_load.tcl))
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sha
 	@mkdir -p $(ECO_RESULTS)
-	$(ORFS) run RUN_SCRIPT=flow/eco.tcl ECO_ODB=$(abspath $(ECO_RESULTS))/6_1_fill.odb RUN_LOG_NAME_STEM=eco
+	$(ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) ECO_ODB=$(abspath $(ECO_RESULTS))/6_1_fill.odb RUN_LOG_NAME_STEM=eco
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
@@ -303,7 +306,10 @@ MH_VARIANT = multihost
 MH_SOURCE = build/multihost/src
 MH_PATCHES = eco/multihost/rtl.patch eco/multihost/bench.patch
 MH_MAKE = $(MAKE) VARIANT=$(MH_VARIANT) KW_DESIGN=$(MH_SOURCE)/flow.json FLOW_CONFIG=flow/multihost.mk \
-	SIGNOFF_CONFIG=signoff/kittiwake_multihost.toml ROUTED_TARGET=ROUTED_UTILIZATION=0.55 RESERVE_PS=0
+	SIGNOFF_CONFIG=signoff/kittiwake_multihost.toml ROUTED_TARGET=ROUTED_UTILIZATION=0.55 RESERVE_PS=0 \
+	ECO_SCRIPT=flow/eco_vt.tcl
+# The revision's views come from the database that is signed off, after its ECO.
+MH_VIEWS = VIEWS_RESULTS=$(FLOW_BUILD)/results/asap7/kittiwake/$(MH_VARIANT)_eco
 .PHONY: multihost-source multihost multihost-check multihost-views
 multihost-source:
 	rm -rf $(MH_SOURCE)
@@ -317,7 +323,7 @@ multihost: multihost-source
 
 # The revision's hand-off views, in build/views/multihost
 multihost-views: multihost-source
-	$(MH_MAKE) views
+	$(MH_MAKE) views $(MH_VIEWS)
 
 # The revision's function checks, as CI runs them for the base
 multihost-check: multihost-source
@@ -345,8 +351,10 @@ MH_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 # Both flows run side by side, each logged in the build folder, and their detailed routes
 # take turns on a lock. Each revision's sign-off follows its own flow, so the first one's
 # runs beside the other's detailed route; the revision's also waits for the base's final
-# database, which its frozen check reads. Each revision's routed database is the one
-# signed off, and neither needs the ECO (make eco).
+# database, which its frozen check reads. The base's routed database is the one signed
+# off. The revision's is signed off after the flavour-swap ECO (flow/eco_vt.tcl, in the
+# variant multihost_eco), which mends the one slew miss of run multihost-7 without moving
+# a cell or a wire.
 signoff:
 	$(MAKE) multihost-source
 	@mkdir -p $(FLOW_BUILD)
@@ -356,7 +364,8 @@ signoff:
 	wait $$base || status=1; \
 	$(MAKE) signoff-one > $(FLOW_BUILD)/base_signoff.log 2>&1 & base_signoff=$$!; \
 	wait $$revision || status=1; \
-	$(MH_MAKE) signoff-one SIGNOFF_ARGS="$(MH_SIGNOFF_ARGS)" > $(FLOW_BUILD)/multihost_signoff.log 2>&1 || status=1; \
+	{ $(MH_MAKE) eco && $(MH_MAKE) signoff-one SIGNOFF_VARIANT=$(MH_VARIANT)_eco SIGNOFF_ARGS="$(MH_SIGNOFF_ARGS)"; } \
+		> $(FLOW_BUILD)/multihost_signoff.log 2>&1 || status=1; \
 	wait $$base_signoff || status=1; \
 	grep -H "^SIGNOFF [A-Z]*" $(FLOW_BUILD)/base_signoff.log $(FLOW_BUILD)/multihost_signoff.log; \
 	exit $$status

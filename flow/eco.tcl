@@ -1,14 +1,4 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
-set block [ord::get_db_block]
-
-# TIMING AGAINST THE ROUTED DATABASE
-# The flow SDC, with the final extraction read for each corner.
-set ::clock_tree_built 1
-source $::env(KW_SDC)
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
+source flow/eco_load.tcl
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -violators

@@ -1,0 +1,11 @@
+include flow/config.mk
+
+# The base's own settings, on top of those that both revisions share.
+
+# CLOCK TREE
+# No tap's tree crosses the heap's register-file column, and the tree builder's delay
+# buffers that leave a branch later than the latest branch built without them are taken
+# out again, as in the revision (run base-18: 322.3 ps worst insertion, with the heap's
+# stage-5 to stage-7 registers east of the column the latest sinks).
+export KW_COLUMN_TAPS = 1
+export KW_TRIM_PADDING = 1
