@@ -15,7 +15,7 @@ MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64 fake
 
 # The platform sets DONT_USE_CELLS itself, so the additions go on the command line.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
-FLOW_CONFIG ?= flow/base.mk
+FLOW_CONFIG ?= flow/config.mk
 # The flow's steps of one stage share files, so they run one at a time even under make -j.
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(VARIANT) \
