@@ -383,10 +383,17 @@ views as the chip team will.
   give it more than 5 ps of slack that the block does not have, which leaves room for the model's scalar checks and
   load tables only.
 
+The tables below are of the views of runs base-17 and multihost-6 (the RTL of commit f3f7bce). The views of the current
+RTL, from the databases of runs base-18 and multihost-7 after its ECO, were read back with the results in the run
+record of multihost-7: at the slow corner the base's fail at scan input setup as before and the revision's fail at
+``obs_addr[1]`` input setup by 5.4 ps against the 5 ps tolerance; the resets, now with ``ring_rst_n`` on a recovery arc
+to its synchronizer's clears, are within 3.1 ps.
+
 ``make test-views-check`` shows each part failing once on a bad input: a LEF pin moved, a model without ``cpl_error``, a
 functional SDC without ``ring_clk``, a SPEF with a net removed and another renamed, a model whose ``rdr_valid`` arc is
 150 ps early, an early copy whose ``rdr_valid`` arc is 150 ps late, and, given to ``scripts/early_model.py``, arrivals
-without ``rdr_valid`` and a bound on the output ``obs_ready``. It passed on run base-17's views at commit f2d49cd.
+without ``rdr_valid``, a bound on the output ``obs_ready`` and a bound given on ``core_rst_n``'s falling edge as
+untimed. It passed on run base-17's views at commit f2d49cd, before the last case was added.
 
 .. list-table:: Read-back results
    :header-rows: 1

@@ -25,3 +25,8 @@ base-16,2026-12-22,commit 7c47460 (flow ce131e3),6 final and GDS; whole sign-off
 multihost-5,2026-12-22,patches of commit d2d1c3b on RTL f3f7bce; flow ce131e3 (commit 7c47460),6 final (cut off during sign-off),not read,not read,not read,0,0,38607,not read,not read,revision of the same cut-off run: DRT clean in 5 passes (2 h 12 min; 26.8 GB); own scripts repeat multihost-4 (insertion 265.9 ps; scan hop +10.8 ps FF; 237 lockups); sign-off verdict and wall time not read before the build folder was lost; its views (6_final.odb cb7dd9cf4a03) were built and read back before the folder was lost
 base-17,2026-12-23,RTL f3f7bce; flow ce353e5 (as ce131e3),6 final and GDS; whole sign-off run,157.1,0,5.0,0,0,38607,52.7,57670,make signoff from an empty build folder (2 h 40 min 40 s for both revisions; peak 27.8 GB); 6_final.odb the same file as base-14 and base-15; DRT clean (45 min; 24.6 GB); own scripts pass; SIGNOFF PASS 29 passed; views with the early copy and the resets' bound: views-check fails only at scan input setup (scan_in[7] +14.0 ps slow)
 multihost-6,2026-12-23,patches of commit d2d1c3b on RTL f3f7bce; flow ce353e5 (as ce131e3),6 final and GDS; whole sign-off run,93.3,0,7.7,0,0,38607,55.5,64824,revision of the same make signoff (exit 0); every figure equals multihost-4; 6_final.odb 113bec9d6aef; DRT clean in 5 passes (47 min; 27.1 GB); own scripts pass; SIGNOFF PASS 30 passed; views with the early copy and the resets' bound: VIEWS CHECK PASS
+base-18,2026-12-23,RTL 25ac87f (ring reset asserted at once); flow ce353e5,6 final and GDS; whole sign-off run,81.1,0,1.7,0,0,38607,52.8,57554,make signoff SIGNOFF_ARGS=--record from an empty build folder on a new machine; DRT clean (49 min; 25.7 GB); SIGNOFF PASS 28 passed; own scripts: insertion 322.3 ps over 300 and heap level-write reserve 83.8 ps under 100 fail; scan hop +1.7 ps; 6_final.odb 3ab64bf2834a
+multihost-7,2026-12-23,patches of commit 25ac87f; flow ce353e5,6 final and GDS; whole sign-off run,69.2,0,8.7,0,0,38607,55.6,65187,revision of the same make signoff (exit 1); DRT clean in 7 passes (73 min; 27.7 GB); SIGNOFF FAIL on electrical (_062791_/B 331.6 ps); four-state fails on the netlist (scan_out[3]: chain 3 ends on u_migrate.probe[27]; no reset); insertion 278.3 ps; scan hop +12.5 ps (257 lockups); 6_final.odb 99856f195b08
+multihost-7-eco,2026-12-23,commit e0eb7be (flow/eco_vt.tcl) on multihost-7,ECO flavour swap; final report and GDS,69.2,0,7.5,0,0,38607,55.6,65187,place7633 BUFx3 L -> SL: 331.6 -> 316.9 ps; no cell moved and no wire changed; 6_final.odb 37e80624be09; sign-off as in runs/multihost_7.rst
+base-19,2026-12-23,RTL 25ac87f; flow/base.mk (KW_COLUMN_TAPS and KW_TRIM_PADDING),6 final and GDS; sign-off run,116.3,0,5.9,0,0,38607,52.8,57295,variant base19 from synthesis beside base-18's sign-off; DRT clean in 7 passes (60 min; 25.6 GB); insertion 256.5 ps; reserve groups 218.1/281.0/395.5/150.9 ps; every own script passes; SIGNOFF FAIL 27 passed: electrical (scan_in[7] with no port buffer)
+base-19-eco,2026-12-23,commit e0eb7be (flow/eco.tcl) on base-19,ECO detailed route (stopped in its first pass),not timed,not timed,not timed,0,3686 at half of the first pass,38607,not measured,not measured,flow/eco.tcl gave scan_in[7] a port buffer with 1 slew and 1 hold buffer (3 cells changed; 5 nets routed again); DRT-1231 on g_lc_bank[0].u_lc_bank.compare_set[2] and a restart; stopped to land the session

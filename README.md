@@ -12,14 +12,17 @@ strip of 4.5:1 between the transaction layer (north) and the DDR5 front end (sou
 ## RTL freeze and outline
 
 The RTL is frozen at commit f3f7bce. From there on, an RTL change needs a reason from a report, a review or a failing
-test, written in its commit. The outline is fixed in `flow/outline.tcl`: die 421.20 x 96.93 um, core 416.88 x 92.61 um,
+test, written in its commit. The one change since is commit 25ac87f: the ring reset now asserts at once, after a
+power-up case with the core reset released first failed (section Power-up reset order below). The outline is fixed in `flow/outline.tcl`: die 421.20 x 96.93 um, core 416.88 x 92.61 um,
 which holds the frozen scan netlist (7,604.7 um2 of cells with 11,853 um2 of macros and 234 um2 of taps) at 51.0%.
 The pin positions and order are written in `doc/kittiwake_pins.csv`, and `make pin-check` compares a database with it.
 
 ## Targets and results
 
-Figures of the base (single-host stepping) name the run and commit that gave them. Runs base-11 to base-14 build the
-frozen RTL of commit f3f7bce; base-13 and base-14 use the flow of commit d65917e, and base-14, rebuilt from an empty
+Figures of the base (single-host stepping) name the run and commit that gave them. The table gives the frozen RTL
+of commit f3f7bce up to commit 96c8216; the RTL of commit 25ac87f was built in runs base-18 and base-19, whose figures
+are in section Power-up reset order and runs/multihost_7.rst. Runs base-11 to base-14 build the frozen RTL of commit
+f3f7bce; base-13 and base-14 use the flow of commit d65917e, and base-14, rebuilt from an empty
 build folder, gave again every figure below that names base-13 (runs/base_14.rst).
 
 | Target | Limit | Measured | Source |
@@ -50,11 +53,18 @@ figures that the sign-off command's record check compares against.
 
 ## Status
 
-The base is **signed off**: `make signoff-one` (the base's half of `make signoff`) on the database that run base-14
-rebuilt from an empty build folder gave `SIGNOFF PASS kittiwake: 29 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults`, and the project's own scripts passed on it (runs/base_14.rst). Its figures equal those of run base-13
-(runs/base_13.rst), which closed the last open class, data slew, by rebuilding the scan enable by location. The
-routed database is the one signed off; `flow/eco.tcl` is not needed and stays out of `make signoff`.
+At the current RTL (commit 25ac87f) the sign-off command passes on the base's routed database of run base-18
+(`SIGNOFF PASS kittiwake: 28 passed`) and on the revision's database after its flavour-swap ECO (run multihost-7,
+variant multihost_eco), but three of the project's own checks fail, so **neither revision is signed off in full at this
+commit**; section Power-up reset order gives the figures and what is open. Release 1.1 below describes the last state in
+which both revisions and all own scripts passed (RTL of commit f3f7bce, runs base-17 and multihost-6).
+
+Up to commit 96c8216 the base was signed off on the database of run base-14 (`SIGNOFF PASS kittiwake: 29 passed`,
+own scripts passing; runs/base_14.rst), whose figures equal those of run base-13 (runs/base_13.rst), which closed the
+last open class, data slew, by rebuilding the scan enable by location. `flow/eco.tcl` (repair with the changed nets
+routed again, `make eco`, runnable at this commit) is not needed by any signed-off database and has never routed to
+its end: its detailed route was stopped each time it ran (runs base-11-eco, base-12-eco, multihost-3-eco at commit
+8b40a9b, and base-19-eco at commit e0eb7be). It stays in the tree, outside `make signoff` and CI.
 
 Closed class by class, each in the script that builds the database (runs/base_12.rst, runs/base_13.rst):
 - IR drop, by M7 straps over the register-file column and denser M5 on the register files.
@@ -68,7 +78,10 @@ Still listed:
 - Mutant survivors that no port shows within the bench's limits: kw_epoch `ready_before` (an epoch step one cycle
   earlier, at a cycle the specification leaves free), the line-cache queue reservation (`obs_ready` low two cycles
   longer after 13 write hits, which the interface allows) and bit 18 of the ERRORS counter (262,144 errored
-  completions). Registers that flat synthesis merges (each bank's copy of the broadcast request) are listed for the
+  completions). At commit 25ac87f the draw moved: the base's survivors are the epoch step, the line-cache reservation
+  and bit 2 of the upper half of counter 9 (a control mutant; 2^18 events) in run base-18, and the revision's the
+  epoch step, the line-cache reservation and bit 9 of the upper half of counter 15 in run multihost-7; both still
+  catch enough to pass (2 of 2 items). Registers that flat synthesis merges (each bank's copy of the broadcast request) are listed for the
   rtl check as retimed, so the floorplan's per-bank input registers are one register in the layout.
 - In the base's timing model at the slow corner, setup at 8 of the 9 scan inputs is more than 5 ps optimistic, up to
   14.0 ps at `scan_in[7]` (run base-17): the model's input checks are measured at an ideal transition, and the SDC's
@@ -97,8 +110,11 @@ the base's outline, pins, macro columns and grid, and the revision's configurati
 flow settings that the base does not take: flop outputs over 50 um drive through a buffer, the scan chains are walked
 tap by tap with a lockup latch on every hop between two taps' trees (the x3 latch over 50 um), every scan input is
 buffered at its pin, no clock tree crosses a macro that spans the core, and the tree builder's delay buffers that
-leave a branch later than the rest are taken out again. The sign-off command passes every check on its routed
-database, and the project's own scripts pass on it. The revision is **signed off** at this commit.
+leave a branch later than the rest are taken out again. On those databases (RTL of commit f3f7bce) the sign-off command
+passed every check and the project's own scripts passed. At the current RTL the revision was rebuilt in run
+multihost-7: the sign-off command passes after the flavour-swap ECO, and the four-state check fails on its netlist
+(section Power-up reset order), so it is not signed off in full at this commit. The table gives runs multihost-4 and
+multihost-6.
 
 | Target (revision) | Limit | Measured | Source |
 |---|---|---|---|
@@ -117,6 +133,64 @@ database, and the project's own scripts pass on it. The revision is **signed off
 | Bench | every run passes, 0.9 lookups per cycle, redirect in 4 cycles | 16 items pass (the revision's twelve runs) | signoff bench, run multihost-4 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 20 (survivors: the epoch step, the line-cache reservation and a high counter bit, as in the base) | signoff mutants, run multihost-4 |
 | Line / branch coverage | 90% / 90% | 98.9% / 98.0% | signoff coverage, run multihost-4 |
+
+## Power-up reset order
+
+At power-up with `core_rst_n` released first, the ring node ran from its power-up state for the two or three ring
+edges before its synchronized reset took effect, could start a configuration copy from its unreset registers, and the
+core took it and raised `obs_ready` after the clearing walk while `ring_rst_n` was still low. Since commit 25ac87f
+the ring reset synchronizer (`kw_reset_sync`) clears both its flops from the pin and releases through them, so the
+ring node is reset from the first or second ring edge after the pin falls and starts no copy or counter read once
+the pin is low; `ring_in_ready` and `ring_out_valid` come from their flops alone. The interface (section Clocks and
+resets), the plan (section Resets) and the integration notes state the rule as built. Both handshakes between the
+clocks have the ring node as requester and the core as responder, in both revisions, so that is the one place where a
+responder could take a request started before the other side's reset took effect.
+
+The four-state check now runs two release orders from power-up. On the synthesized netlist of the previous RTL
+(commit 96c8216) the core-first order fails (`obs_ready`, `rdr_valid` and `cmd_valid` unknown, `obs_ready` not low
+in 239 samples from 326.250 ns); on the new RTL's netlists it passes, and `make test-dft-checks` requires it to fail
+on a database whose synchronizer asserts late (`tests/cases/ring_reset_late.tcl`). On the RTL the case cannot show,
+since Icarus takes an unknown condition as false; the netlist runs are the ones that judge it.
+
+Both revisions were rebuilt by `make signoff SIGNOFF_ARGS=--record` from an empty build folder on a new machine
+(runs base-18 and multihost-7, runs/multihost_7.rst):
+
+| Item | Base (run base-18) | Revision (run multihost-7, after its ECO) |
+|---|---|---|
+| Sign-off command | `SIGNOFF PASS kittiwake: 28 passed` | `SIGNOFF PASS kittiwake_multihost: 29 passed` |
+| Setup / hold | +81.1 / +1.7 ps (FF) | +69.2 / +8.7 ps (FF) |
+| Worst data pin slew | within 320 ps | 316.9 ps, 3.1 ps inside 320 ps (the project's target is 16 ps inside) |
+| Insertion / port-register skew | **322.3 ps, over the 300 ps target** / 35.2 ps | 278.3 / 54.3 ps |
+| Reserve groups | write-back 201.3, bypass 284.1, sift hand-off 379.4, **level write 83.8 ps, under 100 ps** | 164.2, 192.3, 203.6, 69.2 ps (bound 0) |
+| Worst scan hop, FF | +1.7 ps | +12.5 ps, 257 lockup latches |
+| Utilization / SLVT | 52.8% / 9.7% of 57,554 cells | 55.6% / 12.3% of 65,187 cells |
+| Scan flush, pins | pass | pass |
+| Four-state on the final netlist | pass, both orders | **fails: `scan_out[3]` unknown after reset** |
+
+The revision's one slew miss before its ECO (331.6 ps at `_062791_/B`, a BUFx3 from placement repair driving a
+136 um wire) is mended by `flow/eco_vt.tcl`, which swaps that buffer to SLVT with no cell moved and no wire changed;
+`make signoff` now runs it and signs off the variant multihost_eco.
+
+Open at this commit, with their causes traced (runs/multihost_7.rst):
+- Base insertion and level-write reserve (run base-18): the latest sinks are the heap's stage-5 to stage-7 registers
+  east of the register-file column, and four hold buffers with a high-fanout NOR2 on routed wires take the level-write
+  path to 83.8 ps. The revision's tree settings in `flow/base.mk` mend both (run base-19: insertion 256.5 ps, level
+  write 150.9 ps, every own script passing), but in that run `scan_in[7]` came out with no buffer at its pin and the
+  sign-off command fails it (`SIGNOFF FAIL kittiwake: 27 passed; failed: electrical`). `flow/eco.tcl` gave the pin its
+  buffer, and its detailed route was stopped at 3,686 violations halfway through its first pass. The next base run
+  takes `flow/base.mk` with the revision's scan-input buffers (`KW_SCAN_IN_BUFFERS`); it has not been run.
+- Revision four-state: chain 3 ends on `u_migrate.probe[27]`, which has no reset. The stitch script's end rule takes
+  a register that Yosys names `$_SDFF*_` as one the domain's reset clears, and Yosys also gives that name where a mux
+  to a constant became a synchronous clear. The rule must trace the clear to the domain's reset; that moves the scan
+  stitch of both revisions and needs new placements, which were not run.
+- Revision data slew: 3.1 ps inside the limit against the project's 16 ps; a wider buffer needs a route.
+- Views, rebuilt from these databases and read back: the base's fail at scan input setup at the slow corner (8 of 9
+  ports, up to 15.1 ps at `scan_in[7]`, the cause traced in run base-17), the revision's at `obs_addr[1]` input setup,
+  5.4 ps against the 5 ps tolerance, cause not traced. The resets, `ring_rst_n` now on a recovery arc, are within
+  3.1 ps.
+- The four-state check on the RTL cannot show the power-up case (Icarus takes an unknown condition as false); only the
+  netlist runs judge it.
+- Release runs (`--release`) were not made on these databases.
 
 ## Release 1.0
 
@@ -184,9 +258,9 @@ packages among them when they are missing.
 | `make place` | synthesis, floorplan, grid, pins, scan and placement; stages rerun when their inputs' content changes |
 | `make timing`, `make clock-report`, `make reserve-report` | slack at both corners, clock insertion and port skew, and the setup reserve of the page-table write-back and bypass-to-candidate paths and of the heap's sift hand-off and level write, on the placed or clock-tree database |
 | `make cts`, `make route`, `make gds` | the clock tree with repair, routing, finish and GDS |
-| `make eco` | the scripted ECO on the routed database (`flow/eco.tcl`) and its final report and GDS |
+| `make eco` | a scripted ECO on the routed database and its final report and GDS, in the variant `<variant>_eco`: `flow/eco.tcl` (port buffers, slew and hold repair, the changed nets routed again) by default, or `ECO_SCRIPT=flow/eco_vt.tcl` (flavour swaps of the same footprint, no cell moved and no wire changed), which the revision takes |
 | `make multihost-source`, `make multihost` | the revision's sources (the patches in `eco/multihost` on a copy) and its flow to GDS |
-| `make signoff` | both revisions to GDS side by side (their detailed routes take turns on a lock), then for each revision the project's own checks on its final database (scan flush, four-state, pins against the base's, utilization and SLVT share, clock insertion and port skew, setup reserve, scan-hop hold) and a whole `signoff run` |
+| `make signoff` | both revisions to GDS side by side (their detailed routes take turns on a lock), the revision's flavour-swap ECO, then for each revision the project's own checks on its final database (scan flush, four-state, pins against the base's, utilization and SLVT share, clock insertion and port skew, setup reserve, scan-hop hold) and a whole `signoff run` |
 | `make views`, `make multihost-views` | the hand-off views (GDS, netlists, LEF, SDC by mode, Liberty at the slow and fast corners with an early copy of each for min analysis, SPEF, pin order) of a revision's signed-off database, in `build/views` |
 | `make views-check`, `make multihost-views-check`, `make test-views-check` | the views read back as the chip reads them, with `views_check.rpt` in the views folder, and the nine broken inputs that the check and the early copy's script must reject |
 | `make doc/kittiwake_routed.png` | the layout picture of the final database |
@@ -200,6 +274,8 @@ where run multihost-5 was cut off, the two detailed routes took 95 and 132 min.
 
 The project's own checks cover what `signoff` does not measure, and each has a case in `tests/cases/` that it must
 reject: `scripts/scan_flush.tcl` (a shift simulation through all nine chains), `scripts/four_state.tcl` (no control
-output unknown after reset, in Icarus), `scripts/pin_positions.tcl`, `scripts/check_floorplan.tcl` (utilization,
+output unknown after reset, in Icarus, in two release orders from power-up: the ring reset first, and the core reset
+after two core cycles with the ring reset held past the clearing walk, where `obs_ready` must stay low until the ring
+reset ends), `scripts/pin_positions.tcl`, `scripts/check_floorplan.tcl` (utilization,
 SLVT share, aspect ratio, macros and pins) and `scripts/clock_report.tcl` (insertion delay and port-register skew).
 The block is flat, so the sign-off run's timing is its flat timing.
