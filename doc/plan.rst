@@ -332,8 +332,8 @@ Resets
 Each reset pin is taken into its own domain by a two-stage synchronizer, and only the synchronized reset gates the
 ports. ``core_rst_n`` enters its synchronizer's first stage, so the core reset starts and ends two or three core cycles
 after the pin changes. ``ring_rst_n`` clears both flops of its synchronizer at once and is released through them, so
-the ring node is reset from the first ``ring_clk`` edge after the pin falls. The node then starts no configuration copy
-or counter read once the pin is low, and at power-up, whichever reset ends first, the core never takes a copy that the
+the ring node is reset from the first or second ``ring_clk`` edge after the pin falls. The node then starts no
+configuration copy or counter read once its reset has taken effect, and at power-up, whichever reset ends first, the core never takes a copy that the
 node started from its power-up state. What each reset does at the ports is given in *Kittiwake-MTE interface*, section
 Resets.
 

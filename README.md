@@ -141,7 +141,7 @@ edges before its synchronized reset took effect, could start a configuration cop
 core took it and raised `obs_ready` after the clearing walk while `ring_rst_n` was still low. Since commit 25ac87f
 the ring reset synchronizer (`kw_reset_sync`) clears both its flops from the pin and releases through them, so the
 ring node is reset from the first or second ring edge after the pin falls and starts no copy or counter read once
-the pin is low; `ring_in_ready` and `ring_out_valid` come from their flops alone. The interface (section Clocks and
+its reset has taken effect; `ring_in_ready` and `ring_out_valid` come from their flops alone. The interface (section Clocks and
 resets), the plan (section Resets) and the integration notes state the rule as built. Both handshakes between the
 clocks have the ring node as requester and the core as responder, in both revisions, so that is the one place where a
 responder could take a request started before the other side's reset took effect.
