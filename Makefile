@@ -15,7 +15,7 @@ MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64 fake
 
 # The platform sets DONT_USE_CELLS itself, so the additions go on the command line.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
-FLOW_CONFIG ?= flow/config.mk
+FLOW_CONFIG ?= flow/base.mk
 # The flow's steps of one stage share files, so they run one at a time even under make -j.
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(VARIANT) \
@@ -28,7 +28,7 @@ FLOORPLAN_SCRIPTS = $(STAMPS)/settings_place.mk flow/outline.tcl flow/scan_swap.
 # Repair in placement reads the SDC, which the floorplan database does not hold.
 # A revision's own settings file joins the stamps of the stages that it sets.
 VARIANT_SETTINGS = $(filter-out flow/config.mk,$(FLOW_CONFIG))
-PLACE_SCRIPTS = $(STAMPS)/settings_place.mk constraints/kittiwake.sdc flow/scan_stitch.tcl flow/clock_taps.tcl \
+PLACE_SCRIPTS = $(STAMPS)/settings_place.mk constraints/kittiwake.sdc flow/scan_stitch.tcl flow/scan_ends.tcl flow/clock_taps.tcl \
 	flow/supply_connect.tcl $(VARIANT_SETTINGS)
 
 # A stage reruns when the content of its inputs changes, not their dates. Run one make
@@ -98,8 +98,8 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds.sha
 	$(ORFS) do-gds
 
 # ECO ON THE ROUTED DATABASE
-# The last slew, hold and port-buffer misses are fixed in place on the final database,
-# read with its extraction. The result is the fill stage of a variant of its own, which
+# Outside make signoff, which signs off the routed databases. Slew, hold and port-buffer
+# misses are fixed in place on the final database, read with its extraction. The result is the fill stage of a variant of its own, which
 # the flow's final report and GDS steps then finish.
 ECO_VARIANT = $(VARIANT)_eco
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/kittiwake/$(ECO_VARIANT)
@@ -195,7 +195,8 @@ four-state: $(SCAN_ODB)
 	SOURCE=$(SCAN_ODB) OUT=$(DFT_BUILD)/four_state_netlist openroad -no_splash -exit scripts/four_state.tcl
 
 # Both checks must reject a netlist with two chains crossed and one with an unreset control output,
-# and the four-state check one whose ring reset synchronizer asserts late.
+# and the four-state check one whose ring reset synchronizer asserts late. The stitch's chain-end
+# rule must refuse a register whose synchronous clear comes from another register.
 test-dft-checks: $(RESULTS)/3_place.odb $(RESULTS)/1_synth.odb
 	@mkdir -p $(DFT_BUILD)/cases
 	ODB=$(RESULTS)/3_place.odb CHAINS=$(RESULTS)/scan_chains.txt BAD_ODB=$(DFT_BUILD)/cases/scan_crossed.odb \
@@ -215,6 +216,9 @@ test-dft-checks: $(RESULTS)/3_place.odb $(RESULTS)/1_synth.odb
 		openroad -no_splash -exit scripts/four_state.tcl > $(DFT_BUILD)/cases/ring_reset_late.log
 	grep "FOUR STATE FAIL: .*core_first: .*obs_ready not low in [0-9]* samples .*before the ring reset ended" \
 		$(DFT_BUILD)/cases/ring_reset_late.log
+	! $(ORFS) run RUN_SCRIPT=tests/cases/chain_end_unreset.tcl CHECK_ODB=3_place.odb RUN_LOG_NAME_STEM=chain_end_unreset
+	grep "Case: chain of both ends on u_case.by_reset" $(FLOW_BUILD)/logs/asap7/kittiwake/$(VARIANT)/chain_end_unreset.log
+	grep "FLW-0923.*end a chain of 2 runs" $(FLOW_BUILD)/logs/asap7/kittiwake/$(VARIANT)/chain_end_unreset.log
 
 # FUNCTION CHECKS AND CI
 # The README's test command. The function checks and the flow through placement run side by side.
@@ -306,10 +310,7 @@ MH_VARIANT = multihost
 MH_SOURCE = build/multihost/src
 MH_PATCHES = eco/multihost/rtl.patch eco/multihost/bench.patch
 MH_MAKE = $(MAKE) VARIANT=$(MH_VARIANT) KW_DESIGN=$(MH_SOURCE)/flow.json FLOW_CONFIG=flow/multihost.mk \
-	SIGNOFF_CONFIG=signoff/kittiwake_multihost.toml ROUTED_TARGET=ROUTED_UTILIZATION=0.55 RESERVE_PS=0 \
-	ECO_SCRIPT=flow/eco_vt.tcl
-# The revision's views come from the database that is signed off, after its ECO.
-MH_VIEWS = VIEWS_RESULTS=$(FLOW_BUILD)/results/asap7/kittiwake/$(MH_VARIANT)_eco
+	SIGNOFF_CONFIG=signoff/kittiwake_multihost.toml ROUTED_TARGET=ROUTED_UTILIZATION=0.55 RESERVE_PS=0
 .PHONY: multihost-source multihost multihost-check multihost-views
 multihost-source:
 	rm -rf $(MH_SOURCE)
@@ -323,7 +324,7 @@ multihost: multihost-source
 
 # The revision's hand-off views, in build/views/multihost
 multihost-views: multihost-source
-	$(MH_MAKE) views $(MH_VIEWS)
+	$(MH_MAKE) views
 
 # The revision's function checks, as CI runs them for the base
 multihost-check: multihost-source
@@ -351,10 +352,8 @@ MH_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 # Both flows run side by side, each logged in the build folder, and their detailed routes
 # take turns on a lock. Each revision's sign-off follows its own flow, so the first one's
 # runs beside the other's detailed route; the revision's also waits for the base's final
-# database, which its frozen check reads. The base's routed database is the one signed
-# off. The revision's is signed off after the flavour-swap ECO (flow/eco_vt.tcl, in the
-# variant multihost_eco), which mends the one slew miss of run multihost-7 without moving
-# a cell or a wire.
+# database, which its frozen check reads. The routed database of each revision is the one
+# signed off.
 signoff:
 	$(MAKE) multihost-source
 	@mkdir -p $(FLOW_BUILD)
@@ -364,8 +363,7 @@ signoff:
 	wait $$base || status=1; \
 	$(MAKE) signoff-one > $(FLOW_BUILD)/base_signoff.log 2>&1 & base_signoff=$$!; \
 	wait $$revision || status=1; \
-	{ $(MH_MAKE) eco && $(MH_MAKE) signoff-one SIGNOFF_VARIANT=$(MH_VARIANT)_eco SIGNOFF_ARGS="$(MH_SIGNOFF_ARGS)"; } \
-		> $(FLOW_BUILD)/multihost_signoff.log 2>&1 || status=1; \
+	$(MH_MAKE) signoff-one SIGNOFF_ARGS="$(MH_SIGNOFF_ARGS)" > $(FLOW_BUILD)/multihost_signoff.log 2>&1 || status=1; \
 	wait $$base_signoff || status=1; \
 	grep -H "^SIGNOFF [A-Z]*" $(FLOW_BUILD)/base_signoff.log $(FLOW_BUILD)/multihost_signoff.log; \
 	exit $$status

@@ -170,20 +170,6 @@ proc cut_chains {runs count} {
   return $chains
 }
 
-# A chain ends on a register that its domain's reset clears, so scan_out is known after
-# reset. Yosys names those $_SDFF_ and $_SDFFE_; in $_SDFFCE_ the enable gates the reset.
-# The nearest such run moves to the end of the chain.
-proc end_on_reset {chain} {
-  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-    set name [[lindex $chain $index end] getName]
-    if {[string match {*$_SDFF_*} $name] || [string match {*$_SDFFE_*} $name]} {
-      set run [lindex $chain $index]
-      return [concat [lreplace $chain $index $index] [list $run]]
-    }
-  }
-  utl::error FLW 923 "no register with a reset to end a chain of [llength $chain] runs"
-}
-
 # CHAINS BY CLOCK TAP
 # With KW_SCAN_TAPS set, the walk takes the core_clk registers tap by tap, with the taps
 # that the clock-tree script will choose, so that a chain crosses between two taps' trees
@@ -237,10 +223,13 @@ if {[info exists ::env(KW_SCAN_TAPS)] && $::env(KW_SCAN_TAPS)} {
   puts "Scan: registers walked tap by tap over [dict size $taps] core_clk taps"
 }
 
+source flow/scan_ends.tcl
 set chains {}
 foreach {domain count} [list core_clk $core_chains ring_clk 1] {
+  set cleared [reset_cleared $domain [dict get $domains $domain]]
+  puts "Scan: [dict size $cleared] of [llength [dict get $domains $domain]] $domain registers cleared by the domain's reset"
   foreach chain [cut_chains [serpentine [runs_of [dict get $domains $domain]]] $count] {
-    lappend chains [concat {*}[end_on_reset $chain]]
+    lappend chains [concat {*}[end_on_reset $chain $cleared]]
   }
 }
 
@@ -363,6 +352,26 @@ foreach chain $chains {
   lappend lengths [llength $chain]
 }
 puts "Scan chains: [llength $chains], lengths $lengths"
+
+# INPUT PORT BUFFERS
+# Global placement pulls a port buffer towards its loads, up to 40 um from its pin
+# (obs_addr[7] in run multihost-7), and hold repair then put an x2 buffer on the port
+# wire of obs_addr[1]. The SDC's driving cell gave that buffer a 21.5 ps edge, and the
+# timing model, whose input checks are taken at an ideal edge, came out 5.4 ps optimistic.
+# Each data input's buffer goes back to its pin, and its port wire is left untouched by
+# repair, so that the first cell behind every pin is its own buffer on a wire under 1 fF.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  place_at_pin $buffer $bterm 0 0
+  $net setDoNotTouch 1
+  incr port_buffers
+}
+puts "Ports: $port_buffers input buffers placed at their pins"
 
 # LONG FLOP OUTPUTS
 # The scan flops come in one drive strength, which the resizer may not change, so a flop
