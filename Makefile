@@ -139,16 +139,19 @@ check-flow: $(RESULTS)/3_place.odb
 		CHECK_SDC=constraints/kittiwake.sdc RUN_LOG_NAME_STEM=check_flow
 
 check-floorplan: $(RESULTS)/3_place.odb
-	ODB=$(RESULTS)/3_place.odb CONFIG=flow/config.mk openroad -no_splash -exit scripts/check_floorplan.tcl
+	ODB=$(RESULTS)/3_place.odb CONFIG=flow/config.mk $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl \
+		RUN_LOG_NAME_STEM=check_floorplan
 
-# The floorplan check must reject a database with a macro turned R180 and a pin on the wrong edge.
+# The floorplan check must reject a database with a macro turned R180, a pin on the wrong edge and a
+# chain that ends on a register whose D comes from an unreset one.
 test-floorplan-check: $(RESULTS)/3_place.odb
 	@mkdir -p $(FLOW_BUILD)/tests
 	ODB=$(RESULTS)/3_place.odb BAD_ODB=$(FLOW_BUILD)/tests/macro_turned.odb \
 		openroad -no_splash -exit tests/cases/macro_turned.tcl
-	! ODB=$(FLOW_BUILD)/tests/macro_turned.odb CONFIG=flow/config.mk \
-		openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/tests/macro_turned.log
+	! ODB=$(abspath $(FLOW_BUILD)/tests/macro_turned.odb) CONFIG=flow/config.mk $(ORFS) run \
+		RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_turned > $(FLOW_BUILD)/tests/macro_turned.log
 	grep "is R180, not R0 or MY" $(FLOW_BUILD)/tests/macro_turned.log
+	grep "chain 0 ends on .*, which the core_clk reset does not clear" $(FLOW_BUILD)/tests/macro_turned.log
 	grep "pin scan_en on the 'north' edge" $(FLOW_BUILD)/tests/macro_turned.log
 	grep "FLOORPLAN CHECK FAIL" $(FLOW_BUILD)/tests/macro_turned.log
 
@@ -374,8 +377,8 @@ signoff-one: $(SIGNOFF_RESULTS)/6_final.gds
 	status=0; \
 	$(MAKE) scan-flush four-state SCAN_ODB=$(SIGNOFF_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) pin-check PIN_ODB=$(SIGNOFF_RESULTS)/6_final.odb || status=1; \
-	ODB=$(SIGNOFF_RESULTS)/6_final.odb CONFIG=flow/config.mk $(ROUTED_TARGET) \
-		openroad -no_splash -exit scripts/check_floorplan.tcl || status=1; \
+	ODB=$(SIGNOFF_RESULTS)/6_final.odb CONFIG=flow/config.mk $(ROUTED_TARGET) $(ORFS) FLOW_VARIANT=$(SIGNOFF_VARIANT) \
+		run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan || status=1; \
 	{ $(ORFS) FLOW_VARIANT=$(SIGNOFF_VARIANT) run RUN_SCRIPT=scripts/clock_report.tcl CHECK_ODB=6_final.odb \
 		CHECK_SPEF=6_final.spef CHECK_SDC=constraints/func.sdc RUN_LOG_NAME_STEM=clock_report && \
 		grep -q "CLOCK REPORT PASS" $(FLOW_BUILD)/logs/asap7/kittiwake/$(SIGNOFF_VARIANT)/clock_report.log; } || status=1; \

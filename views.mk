@@ -129,7 +129,7 @@ views-check:
 	grep -q "^VIEWS CHECK PASS" $(VIEWS_OUT)/views_check.rpt
 
 multihost-views-check:
-	$(MH_MAKE) views-check $(MH_VIEWS)
+	$(MH_MAKE) views-check
 
 # The check must reject a LEF with obs_tag[3] moved, a model without cpl_error, a
 # functional SDC without ring_clk that names a missing register, a SPEF with one net

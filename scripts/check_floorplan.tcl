@@ -1,3 +1,6 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
@@ -296,6 +299,7 @@ if {$stage eq "floorplan"} {
   set chain_count 9
 }
 set lengths {}
+set tails {}
 for {set index 0} {$index < $chain_count} {incr index} {
   set domain [expr {$index < 8 ? "core_clk" : "ring_clk"}]
   set bterm [$block findBTerm "scan_out\[$index\]"]
@@ -328,11 +332,23 @@ for {set index 0} {$index < $chain_count} {incr index} {
   if {$kind ne "port" || $what ne "scan_in\[$index\]"} {
     fail "chain $index does not start at scan_in\[$index\]"
   }
-  # scan_out must be known after reset, so the last flop is one that the reset clears.
-  if {$tail ne "" && ![string match {*$_SDFF_*} [$tail getName]] && ![string match {*$_SDFFE_*} [$tail getName]]} {
-    fail "chain $index ends on [$tail getName], which no reset clears"
+  if {$tail ne ""} {
+    dict lappend tails $domain [list $index $tail]
   }
   lappend lengths $length
+}
+
+# scan_out must be known after reset, so each chain ends on a register that its domain's
+# reset clears, traced as the stitch script traces it.
+source flow/scan_ends.tcl
+foreach domain [dict keys $tails] {
+  set cleared [reset_cleared $domain [lmap entry [dict get $tails $domain] {lindex $entry 1}]]
+  foreach entry [dict get $tails $domain] {
+    lassign $entry index tail
+    if {![dict exists $cleared $tail]} {
+      fail "chain $index ends on [$tail getName], which the $domain reset does not clear"
+    }
+  }
 }
 # A synchronizer's first stage (kw_sync instances are named *_sync) shifts straight into
 # its second stage, and so never ends a chain.
