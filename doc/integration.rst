@@ -383,11 +383,12 @@ views as the chip team will.
   give it more than 5 ps of slack that the block does not have, which leaves room for the model's scalar checks and
   load tables only.
 
-The tables below are of the views of runs base-17 and multihost-6 (the RTL of commit f3f7bce). The views of the current
-RTL, from the databases of runs base-18 and multihost-7 after its ECO, were read back with the results in the run
-record of multihost-7: at the slow corner the base's fail at scan input setup as before and the revision's fail at
-``obs_addr[1]`` input setup by 5.4 ps against the 5 ps tolerance; the resets, now with ``ring_rst_n`` on a recovery arc
-to its synchronizer's clears, are within 3.1 ps.
+The views of the current RTL, from the routed databases of runs base-20 and multihost-8, pass the read-back (``make
+views-check`` and ``make multihost-views-check``). At the slow corner every input is within 4.7 ps of the block's own
+timing (``scan_in[7]`` setup, base-20; 4.4 ps at ``scan_in[7]`` in multihost-8), the observation inputs within 1.0 ps
+and the resets within 3.1 ps. Every output is pessimistic by 8.4 to 11.0 ps for the latest arrival and 2.2 to 2.8 ps
+for the earliest. The tables below are of the earlier views of runs base-17 and multihost-6 (the RTL of commit
+f3f7bce).
 
 ``make test-views-check`` shows each part failing once on a bad input: a LEF pin moved, a model without ``cpl_error``, a
 functional SDC without ``ring_clk``, a SPEF with a net removed and another renamed, a model whose ``rdr_valid`` arc is
@@ -538,16 +539,16 @@ side. Before the early copy, the top read every output's earliest arrival from t
 the slow corner (``rdr_valid``, base-15's views; 260.7 ps at ``obs_ready`` in the views of the revision's run
 multihost-5).
 
-The inputs agree within 3.8 ps at the slow corner and 3.0 ps at the fast one, except setup at the base's scan inputs at
-the slow corner: 8 of 9 are more than 5 ps optimistic, up to 14.0 ps at ``scan_in[7]`` (base-17; the revision's worst is
-4.6 ps). The cause was traced on base-17's database. ``write_timing_model`` writes each input check as a single figure,
-measured without the SDC's driving cell, so at the input's ideal transition, while in the block's own timing the driving
-cell gives ``scan_in[7]`` a transition of 64.8 ps rising and 49.8 ps falling, against 13.1 to 21.4 ps at the three other
-inputs measured (``scan_in[0]``, ``cmd_ready``, ``obs_addr[0]``). With the driving cell the block reaches
-``scan_in[7]``'s first flop 43.9 ps later than without it, and the top adds only the driving cell's own delay into the
-model's pin. Measuring the model at the driving cell's transitions instead (a trial on the same database, not kept) made
-input setup 3 to 9 ps pessimistic but input hold up to 9.4 ps optimistic on every interface, so the models stay as
-written and the base's scan input setup stays listed.
+In base-17's views the base's scan inputs were the exception: at the slow corner 8 of 9 were more than 5 ps optimistic
+in setup, up to 14.0 ps at ``scan_in[7]``. ``write_timing_model`` writes each input check as a single figure, measured
+without the SDC's driving cell, so at the input's ideal transition. In the block's own timing the driving cell gave the
+unbuffered ``scan_in[7]`` a transition of 64.8 ps rising, and reached its first flop 43.9 ps later than without it,
+while the top adds only the driving cell's own delay into the model's pin. The same held for ``obs_addr[1]`` in
+multihost-7's views (5.4 ps), behind a hold buffer 15 um from its pin. Every input now has its own buffer at its pin,
+with no repair buffer on the port wire, so the driving cell sees one small gate on a short wire and the model's single
+figure holds within 5 ps. Measuring the model at the driving cell's transitions instead (a trial on base-17's database,
+not kept) made input setup 3 to 9 ps pessimistic but input hold up to 9.4 ps optimistic on every interface, so the
+models stay as written.
 
 The fast models are compared since commit a25cc99; the GDS, ``kittiwake_pg.v`` and the scan-chain file are not read
 back.

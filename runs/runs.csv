@@ -30,3 +30,5 @@ multihost-7,2026-12-23,patches of commit 25ac87f; flow ce353e5,6 final and GDS; 
 multihost-7-eco,2026-12-23,commit e0eb7be (flow/eco_vt.tcl) on multihost-7,ECO flavour swap; final report and GDS,69.2,0,7.5,0,0,38607,55.6,65187,place7633 BUFx3 L -> SL: 331.6 -> 316.9 ps; no cell moved and no wire changed; 6_final.odb 37e80624be09; sign-off as in runs/multihost_7.rst
 base-19,2026-12-23,RTL 25ac87f; flow/base.mk (KW_COLUMN_TAPS and KW_TRIM_PADDING),6 final and GDS; sign-off run,116.3,0,5.9,0,0,38607,52.8,57295,variant base19 from synthesis beside base-18's sign-off; DRT clean in 7 passes (60 min; 25.6 GB); insertion 256.5 ps; reserve groups 218.1/281.0/395.5/150.9 ps; every own script passes; SIGNOFF FAIL 27 passed: electrical (scan_in[7] with no port buffer)
 base-19-eco,2026-12-23,commit e0eb7be (flow/eco.tcl) on base-19,ECO detailed route (stopped in its first pass),not timed,not timed,not timed,0,3686 at half of the first pass,38607,not measured,not measured,flow/eco.tcl gave scan_in[7] a port buffer with 1 slew and 1 hold buffer (3 cells changed; 5 nets routed again); DRT-1231 on g_lc_bank[0].u_lc_bank.compare_set[2] and a restart; stopped to land the session
+base-20,2026-12-24,RTL 25ac87f; flow 2af28ae (chain ends by reset trace; flow/base.mk with scan-input buffers; slew repair on 1.2x M2-M4 resistance; input port buffers at their pins),6 final and GDS; whole sign-off run,82.0,0,5.5,0,0,38607,52.9,57826,make signoff SIGNOFF_ARGS=--record (3 h 2 min with multihost-8; exit 0); DRT clean (52 min; 26.6 GB); SIGNOFF PASS 28 passed; --release PASS 29 passed; every own script passes: insertion 257.2 ps; level write 115.7 ps; worst data pin 286.9 ps; scan hop +5.5 ps; views check pass (scan_in[7] +4.7 ps); 6_final.odb f6dcea7c2c8f
+multihost-8,2026-12-24,patches of commit 25ac87f; flow 2af28ae,6 final and GDS; whole sign-off run,52.1,0,6.8,0,0,38607,55.6,65328,revision of the same make signoff; DRT clean (63 min 33 s; 28.0 GB); SIGNOFF PASS 29 passed on the routed database with no ECO; four-state passes (both orders); worst data pin 286.9 ps; insertion 276.8 ps; scan hop +12.6 ps (293 lockups); 6_final.odb 26514d9c40fc
